@@ -1,0 +1,35 @@
+// Single-port 256x32 SRAM with the BIST mux at the macro pins.
+module sram_256x32 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata,          // valid in the cycle after a read
+  input  logic         bist_sel,
+  input  logic         bist_ce,
+  input  logic         bist_we,
+  input  logic [7:0]   bist_addr,
+  input  logic         bist_data       // solid background, repeated over the word
+);
+
+  logic         macro_ce;
+  logic         macro_we;
+  logic [7:0]   macro_addr;
+  logic [31:0] macro_wdata;
+
+  assign macro_ce = bist_sel ? bist_ce : ce;
+  assign macro_we = bist_sel ? bist_we : we;
+  assign macro_addr = bist_sel ? bist_addr : addr;
+  assign macro_wdata = bist_sel ? {32{bist_data}} : wdata;
+
+  fakeram7_256x32 u_macro (
+    .clk     (clk),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
+    .addr_in (macro_addr),
+    .wd_in   (macro_wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule
