@@ -1,0 +1,145 @@
+Ortona-ZDEC design review
+=========================
+
+The plan was reviewed before design work by readers who had no part in it and were given only the
+requirements and the plan. They worked concrete cases through it and reported only faults they could show.
+Findings 1 to 12 came from that review and 13 to 18 from a second reading of the plan. Every fix below is in
+the specification. The lane bench is ``tb/zdec_lane_tb.sv`` and the top bench ``tb/zdec_tb.sv``, and a run is
+named as it is selected with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A copy source chosen by "offset under 16" fails. Offset 1 at byte 0 needs byte 15 of the word before,
+       and offset 17 with length 64 reads a word still in the write pipeline, so the SRAM returns the
+       previous page's bytes. Short offsets also add only as many bytes a pass as the offset.
+     - high
+     - Every word not yet in the history is held in registers and chosen by word address. Offsets under 16
+       use a doubled pattern.
+     - lane ``overlap``
+   * - 2
+     - With one copy of each FSE table, frame N+1 built its tables during its literal stage while frame N
+       still decoded sequences, and block 2's tables overwrote block 1's before block 1 was decoded.
+     - high
+     - A frame's first tables are built only after the previous frame's last state is read, later blocks'
+       tables in the sequence stage, and Repeat mode keeps the previous table.
+     - lane ``ref``, ``formats``
+   * - 3
+     - The eight-lane rate was budgeted without the dispatcher, which sends one frame at a time, or the frame
+       ring, whose held sequence section stalls the next load and the dispatcher with it. The round came to
+       about 3,570 cycles.
+     - high
+     - The round is budgeted as dispatcher plus ring stall in the specification's cycle budget, with the
+       FSE builds hidden as in finding 2.
+     - top ``workload`` (``out_bytes_per_kcycle``)
+   * - 4
+     - A truncated frame (one beat with ``tlast``) left the lane waiting. It either merged the next frame into
+       its page, putting the order FIFO out of step, or gave no page and hung the collector.
+     - high
+     - A frame is the bytes up to ``in_last``. An early ``in_last`` and bytes after the last block are errors,
+       and every frame gives one page.
+     - lane ``malformed``, top ``order``
+   * - 5
+     - A literal length beyond the block's literals took the next frame's literals, a short raw block
+       returned old history bytes without an error, and offset 0 was accepted.
+     - high
+     - Literal-length overrun, output short of or past 4,096 bytes and offset 0 are errors, and each frame's
+       copy starts where its own literal stage put its literals.
+     - lane ``malformed``
+   * - 6
+     - BIST started from the TAP on a lane holding frames took the macros in mid-decode, and pages built from
+       March patterns came back without the error flag.
+     - high
+     - BIST runs only on a held, idle lane, and other lanes report "not run". The lane takes no frame during
+       the run and restarts its rings after it.
+     - top ``mbist``, lane ``bist``
+   * - 7
+     - With a toggle synchronizer for the BIST start, a core reset alone after one run cleared the clock side
+       but not the TAP side, and every lane started BIST as traffic resumed.
+     - high
+     - A level request with a synchronized acknowledge. The request clears on ``trst_n`` and in
+       Test-Logic-Reset, and a core reset aborts BIST.
+     - top ``mbist_reset``, ``tap_reset``
+   * - 8
+     - The ``bist`` mode had no AXI4-Lite clock while the AXI4-Lite budget applied there, and ``shift`` and
+       ``capture`` had no ``tck``, so registers were unclocked and ports undelayed in those modes.
+     - medium
+     - All three clocks in every top mode, each budget where its clock runs, and every port constrained in
+       every mode.
+     - early sign-off on the top in every mode
+   * - 9
+     - The macro pins are on the long left edge on M4, which runs horizontally, so a macro turned to lie
+       along the south edge cannot bring out its pins.
+     - high
+     - Macros in R0 or MY, in columns with the long edge vertical, mirrored pairs facing a shared pin
+       channel, escape on M5 and M6.
+     - lane trial placement (legal macros, pin access, global route overflow)
+   * - 10
+     - One link per lane along the spine needs 714 to 942 east-west wires against 641 raw tracks in the
+       10 um channel.
+     - high
+     - One shared input bus and one shared output bus, registered in every pocket, with per-lane valids and
+       readies.
+     - top trial placement and global route of the spine
+   * - 11
+     - The sequence loop was budgeted as 2.1 ns over two cycles, but its register splits it into two
+       one-cycle paths, and stage A carried nearly all the logic after a typical-only SRAM read.
+     - medium
+     - The register follows the sum of the bit counts, the extractions and the add are in stage B, and the
+       extra-bit counts are stored at table build. Each stage is budgeted alone, stage A as an estimate.
+     - placed timing of both stages at SS in the lane run record
+   * - 12
+     - A scan pin pair for every lane chain needs about 18 mm of scan-only wire at the top against a 3%
+       limit of roughly 7 to 13 mm.
+     - medium
+     - Each upper lane chain joins the facing lower lane chain in their pocket through a lockup latch,
+       giving 32 lane chains and four top chains.
+     - own scan wire-length check on the routed top
+   * - 13
+     - The literal ring stalled its writer only when full. A four-stream decode writes at four positions
+       spread over the whole block, so the later streams overwrote literals of the previous frame that its
+       copy had not read yet.
+     - high
+     - The Huffman unit reserves the block's whole regenerated size before it writes a literal.
+     - lane ``ref``, ``workload``
+   * - 14
+     - A corrupt literal size could fill the literal ring with no copy to empty it, since only the same
+       frame's copy does, and the lane hung.
+     - high
+     - Parse adds up the frame's regenerated literal, raw and RLE sizes and ends the frame in error before
+       the sum passes 4,096.
+     - lane ``malformed`` (case ``literal_sum``)
+   * - 15
+     - A later page put its beats on the shared output bus ahead of an earlier page from a lane further
+       east, and the collector, waiting for the earlier page, deadlocked.
+     - high
+     - A lane's beats enter the output bus only after the collector has chosen it for the head of the order
+       FIFO. The protocol model shows the deadlock without the rule.
+     - top ``order``
+   * - 16
+     - ``trst_n`` released through a synchronizer on ``tck`` lost the first TMS values after the release,
+       so the first instruction shift after a TAP reset went wrong.
+     - medium
+     - The TAP controller, the instruction register and the BIST request reset directly from ``trst_n`` and
+       stay off the scan chains.
+     - top ``tap``
+   * - 17
+     - Memory BIST could not be started through the TAP alone, because the AXI4-Lite enable mask resets to
+       all lanes enabled and BIST needed a disabled lane.
+     - medium
+     - The MBIST_CTRL lane mask holds its lanes from dispatch whatever CONTROL holds.
+     - top ``mbist``
+   * - 18
+     - A BIST request still high across a core reset started BIST on every masked lane as soon as the core
+       left reset.
+     - medium
+     - The request synchronizer is not reset. A request already high after a reset is acknowledged without
+       a run, and a new run needs the request seen low first.
+     - top ``mbist_reset``

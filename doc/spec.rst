@@ -1,0 +1,830 @@
+Ortona-ZDEC specification
+=========================
+
+Ortona-ZDEC decompresses 4 KB storage pages. Each page is stored as one Zstandard frame with a content size
+of 4,096 bytes and no checksum. The top level takes frames on a 128-bit AXI4-Stream, hands each frame to a
+free decode lane over a 64-bit link, and returns the pages in arrival order on a 128-bit AXI4-Stream. Eight
+identical lanes do the decoding. The block is built in ASAP7 at 800 MHz and is implemented hierarchically:
+the lane is hardened once and placed eight times.
+
+What is visible at the ports and registers is specified in the interface description.
+
+Design and data flow
+--------------------
+
+A frame enters on ``s_axis`` and passes the dispatcher's 128-to-64-bit gearbox. The dispatcher picks the
+next free enabled lane round robin, writes the lane number into the 16-entry order FIFO, and sends the whole
+frame to that lane before it starts the next one. The frame travels east on the shared 64-bit input bus of
+the spine, which is registered in every pocket, and enters the lane.
+
+Inside the lane the frame is written into a 4 KB ring. The parse unit reads the headers and issues one job
+for each block. The Huffman unit decodes the block's literals into the literal ring, the sequence unit
+decodes its sequences, and the copy unit merges literals and matches into the page history. When the frame
+ends the copy unit drains the 4,096-byte page as 256 beats of 128 bits.
+
+The collector takes the lane number at the head of the order FIFO and chooses that lane. Only then may the
+lane's beats enter the shared 128-bit output bus. The collector forwards the 256 beats to ``m_axis`` with
+``tlast`` on the last beat and the error flag in ``tuser``, then chooses the lane of the next entry.
+
+Levels and names
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - RTL top
+     - Contents
+   * - lane
+     - ``zdec_lane``
+     - parse, Huffman, sequence and copy units, seven SRAMs, lane BIST engine
+   * - top
+     - ``zdec``
+     - dispatcher, order FIFO, collector, spine stages, lane stages, AXI4-Lite registers, TAP, BIST
+       sequencer, reset synchronizers, ``LANES`` instances of ``zdec_lane``
+
+The sign-off names equal the RTL tops. ``LANES`` is the only size parameter (8 planned, 6 allowed once trial
+synthesis gives the area, with the throughput in proportion). Every lane table and SRAM is at full size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top unit
+     - Module
+     - Work
+   * - dispatcher
+     - ``zdec_dispatch``
+     - input slice, gearbox, lane choice, frame send, count of frames outstanding per lane
+   * - order FIFO
+     - ``zdec_order_fifo``
+     - 16 lane numbers, one for each frame sent and not yet collected
+   * - collector
+     - ``zdec_collect``
+     - chooses the head lane, forwards its page, counts page events
+   * - spine
+     - ``zdec_spine_stage``
+     - one per pocket: input bus slice and routing, output bus merge and slice, admission of the chosen lane
+   * - lane stage
+     - ``zdec_lane_stage``
+     - one per lane, in its notch: reset and BIST staging registers, lockup latches on the scan chains
+   * - registers
+     - ``zdec_regs``, ``zdec_event_count``
+     - AXI4-Lite slave on ``axil_clk``, event counts from the core clock
+   * - TAP
+     - ``zdec_tap``
+     - IEEE 1149.1 controller, instruction register, BIST control and status registers
+   * - BIST sequencer
+     - ``zdec_mbist``
+     - request synchronizer, session, lane starts and holds, status
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source and use
+   * - ``clk``
+     - 1.25 ns
+     - core clock at SS, 0.63 V, 100 C, for the lanes, dispatcher, collector, spine and BIST
+   * - ``axil_clk``
+     - 2.5 ns
+     - ``clk`` divided by two upstream with rising edges aligned, declared as a generated clock of ``clk``
+       on its port, so the two are timed as one synchronous family
+   * - ``tck``
+     - 20 ns
+     - IEEE 1149.1 test clock, asynchronous to both
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks (ns)
+     - What is timed
+   * - ``func``
+     - 0
+     - 0
+     - 1.25, 2.5, 20
+     - every functional path, BIST idle
+   * - ``shift``
+     - 1
+     - 1
+     - 10, 10, 20
+     - scan shift at 100 MHz, lockup latches
+   * - ``capture``
+     - 1
+     - 0
+     - 1.25, 2.5, 20
+     - at-speed capture on the core clock
+   * - ``bist``
+     - 0
+     - 0
+     - 1.25, 2.5, 20
+     - memory BIST at 800 MHz with the BIST muxes selected
+   * - ``tap``
+     - 0
+     - 0
+     - 1.25, 2.5, 20
+     - TAP instruction and data registers, start and status crossings
+
+All three clocks are declared in every top mode, so no register is unclocked in any of them. The lane has
+``func``, ``shift``, ``capture`` and ``bist`` and one clock. Uncertainty is 30 ps for setup and 8 ps for
+hold on every clock in every mode, with 5% OCV derates and 10% on the SRAMs, whose only view is typical.
+
+Resets
+~~~~~~
+
+Each clock has its own active-low reset. ``rst_n`` and ``axil_rst_n`` assert asynchronously and release
+through a two-stage ``reset_sync`` of their own clock. The registers behind them use a synchronous reset,
+because the ASAP7 scan flops have no asynchronous one. ``trst_n`` resets the TAP controller, the
+instruction register, the BIST request and mask and ``tdo`` directly and asynchronously. These flops are
+kept off the scan chains, so the pin needs no release synchronizer and no ``tck`` edge is lost after it.
+In ``test_mode`` each synchronizer passes its pin straight through, so the tester controls the reset.
+
+Every ready and valid of a port is low while the logic behind it is in reset.
+
+- A core reset alone discards every frame and page in flight, aborts BIST and leaves the registers, the
+  counters and the TAP alone.
+- An AXI4-Lite reset alone returns the registers and counters to their reset values while decoding goes on.
+  Because CONTROL resets to all ones, every lane is enabled again.
+- A TAP reset alone puts the TAP in Test-Logic-Reset and drops the BIST request. A BIST run already going
+  finishes, and the lane then returns to service.
+
+The core reset reaches the top's logic from the synchronizer and reaches each lane two registers later,
+through the lane stage register in the notch and the lane's own input register (``rst_n_q``). Counting rising
+edges of ``clk`` from the assertion, the top clears at edge 1 and a lane clears at edge 3. If ``rst_n`` is low
+at ``L`` rising edges, the synchronizer holds the top in reset up to edge ``L + 2``. The protocol model below
+shows that the top must not run again before every lane has cleared, so ``L + 2 >= 3``. Every control
+register, skid buffer and handshake behind the reset clears in one edge, and the lanes' clock gates open
+while ``rst_n_q`` is low. We require more than the one edge this gives, so that up to two more registers can
+be added to the lane's reset path at placement without changing the rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Derivation
+   * - ``rst_n``
+     - 4 ``clk`` cycles, ``clk`` running
+     - ``L >= k - 1`` for ``k`` registers between the synchronizer and the lane's logic, with ``k`` at 2 now
+       and at most 4
+   * - ``axil_rst_n``
+     - 4 ``axil_clk`` cycles, clocks running
+     - the registers and the core-side event counts clear in one edge, and the core reset's rule is kept so
+       that one procedure serves both
+   * - ``trst_n``
+     - 20 ns (one ``tck`` period)
+     - asynchronous, released while ``tms`` is high or ``tck`` is stopped, so that a release near a ``tck``
+       edge leaves the controller in Test-Logic-Reset either way
+   * - lane ``rst_n`` (lane bench)
+     - 2 ``clk`` cycles
+     - one edge into ``rst_n_q`` and one for the units
+
+The lanes leave reset two cycles after the top. This is harmless: a frame sent to a lane still in reset
+waits in the spine stage because the lane holds ``in_ready`` low, and a choice sent to such a lane waits in
+its spine stage.
+
+Ordering protocol
+-----------------
+
+The dispatcher and collector are the ordering protocol of the block. Frames go to any free lane and pages
+come back in order, with error pages, memory BIST and a core reset in flight. The rules below are checked by
+the protocol models and are binding on the top RTL.
+
+Dispatcher
+~~~~~~~~~~
+
+- The dispatcher counts the frames outstanding on each lane, those it has started there whose page has not
+  yet passed the collector. A lane is free when its count is below 2, it is enabled in CONTROL
+  and it is not held for BIST. The lane's ``in_ready`` is never used to choose a lane.
+- The choice is registered (select). The frame starts in a later cycle (commit), once the previous frame's
+  last beat has gone out. The count, the order FIFO and the round-robin pointer are written at the commit,
+  and the choice's eligibility and the FIFO's full flag are checked again there.
+- No select is made in a commit cycle. The choice register drops for one cycle after each frame start, so
+  every choice reads a table that includes the previous start. This costs a cycle only between frames of one
+  64-bit beat.
+- Each count has one update a cycle, its old value plus the start minus the page end, so a start and a page
+  end for the same lane in one cycle both count. The page end reaches the count one cycle after the
+  collector's last beat, which only delays a choice.
+- A ``tlast`` beat whose ``tkeep`` has no byte above byte 7 goes to the lane as one 64-bit beat, every other
+  beat as two.
+
+Collector and spine
+~~~~~~~~~~~~~~~~~~~
+
+- The collector pops the head of the order FIFO and sends a choice for that lane west along the spine, one
+  register per pocket. The lane's spine stage holds the choice and admits that lane's beats onto the output
+  bus until it passes the beat with ``out_last``, then drops the choice itself.
+- The collector makes the next choice only after the 256th beat of the current page has passed it, so at
+  most one choice is in flight and only the chosen lane is ever on the bus. A lane that is not chosen keeps
+  its beats in its own output buffer.
+- The collector ends a page by its beat count and checks the lane's ``out_last`` against it.
+- A level copied along the spine would not do as the choice: a stale copy would admit the same lane's next
+  page after the current one.
+
+Lanes and resets
+~~~~~~~~~~~~~~~~
+
+- A lane holds at most two frames. It holds a frame from the frame's first beat until the page's last beat
+  has left the lane. Frames sent to one lane never interleave.
+- An error page can leave before its frame's ``in_last`` beat has arrived. The lane then drops the rest of
+  the frame as it comes, and the dispatcher's count may fall while it is still sending that frame.
+- The spine stages and the input and output slices belong to the top's reset and take nothing while the top
+  is in reset. A lane that has not yet seen the reset cannot leave a stale beat in them.
+
+BIST against traffic
+~~~~~~~~~~~~~~~~~~~~
+
+- While a BIST session lasts, a lane masked in MBIST_CTRL is held and the dispatcher chooses it no more,
+  whatever CONTROL holds.
+- The sequencer raises a lane's ``bist_start`` only when the dispatcher's count for it is zero and no frame is
+  being sent to it. A choice already registered for the lane cannot start, because the commit checks the
+  hold again.
+- The lane starts its run once it is idle and takes no new frame until ``bist_start`` falls. When the
+  request is dropped the lane restarts its rings from empty and returns to service.
+
+Protocol models
+---------------
+
+Two Murphi models check the ordering protocol at the smallest size where requests collide: two lanes and
+three frames. ``make model`` runs both, and then, for each rule the models found, a copy of the model with
+that rule switched off, which must fail with the expected counterexample. It runs outside CI. Idle fields
+are undefined so the state count stays small.
+
+The message model (``murphi/dispatch_messages.m``) contains the frame beats, the page beats, error pages, the
+collector's choice, memory BIST on lane 0 and one core reset that reaches the top first and each lane later.
+A message that a state does not expect is an error: a second frame interleaved into a lane, the middle of a
+frame a lane never started, a lane chosen twice, a beat from a lane that was not chosen, a page that is not
+the head of the order FIFO, a stale or duplicated page, a wrong error flag or page length, and a BIST run
+started by a request pending across a core reset. It also checks that every frame ends delivered or
+discarded by the reset, that pages leave in frame order, that no run can get stuck, and that from every state
+the system can settle.
+
+The pipeline model (``murphi/dispatch_pipeline.m``) is the dispatcher's select pipeline, one rule a clock
+cycle, with the count table, the order FIFO, the round-robin pointer, the registered page end and the BIST
+gate. Its inputs are free in every cycle: frame arrivals of one or two beats, bus ready, page ends, the
+CONTROL enables and the BIST request. It checks that each count matches the frames outstanding, that the
+order FIFO never overflows, that no lane gets a third frame and that ``bist_start`` never rises for a lane
+with a frame picked, sent or held. It has only the stalls the plan states (one whole frame before the next,
+a full FIFO, no free lane), and the rules it found are switches in it, set as in the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - messages
+     - 432,034
+     - 1,600,966
+     - 7 s
+     - no error
+   * - pipeline
+     - 900
+     - 63,072
+     - under 1 s
+     - no error
+
+Findings
+~~~~~~~~
+
+Each rule the models needed is now part of the design above, and each counterexample is a test of the top
+bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule switched off
+     - Counterexample
+     - Test
+   * - chosen lane only on the output bus (messages)
+     - Frame 0 goes to the east lane and frame 1 to the west lane. The west lane's page is ready first and
+       fills the east stage, so the collector waits for the east lane, whose beats cannot enter (deadlock).
+     - ``zdec_tb`` ``order``
+   * - top leaves reset only after every lane is in reset (messages)
+     - Lane 0 is in the middle of a frame at the reset. The top resets and releases before lane 0 sees it,
+       and the dispatcher sends a new frame into the old one.
+     - ``zdec_tb`` ``core_reset``, ``reset_phase``
+   * - spine stages take nothing during the top's reset (messages)
+     - Found by the first run. A lane not yet in reset put a page beat into a spine stage during the top's
+       reset, and after the release it came out as the new head's page.
+     - ``zdec_tb`` ``core_reset``
+   * - ``bist_start`` waits for the dispatcher (messages)
+     - A frame is committed to lane 0 while no beat has arrived, so the lane is idle, BIST starts and the
+       beat arrives during the run. Had the beat reached the lane's input buffer first, the lane would never
+       be idle and neither BIST nor the frame would proceed (deadlock).
+     - ``zdec_tb`` ``mbist``
+   * - request seen low before a new run (messages)
+     - A request high across a core reset starts a run as soon as the lanes leave reset.
+     - ``zdec_tb`` ``mbist_reset``
+   * - no select in a commit cycle (pipeline)
+     - With back-to-back one-beat frames each select reads the count and FIFO count before the previous
+       commit's write, so a third frame goes to one lane or the order FIFO overflows.
+     - ``zdec_tb`` ``order``
+   * - one update per count (pipeline)
+     - A page end and a commit for lane 1 land in one cycle, the page end wins and the count drifts low.
+     - ``zdec_tb`` ``order``, ``workload``
+   * - BIST gate sees the registered choice (pipeline)
+     - Lane 0 is chosen in cycle 2, the request rises in cycle 3, and the commit and ``bist_start`` land on
+       the same edge.
+     - ``zdec_tb`` ``mbist``
+
+Decisions in the models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- A page is two beats and a frame one or two, so the one-beat frame is covered.
+- The order FIFO has depth 2, below the scaled depth of 4, so that a full FIFO is reached with three frames.
+- The dispatcher may pick any free lane, which covers round robin and every other order.
+- A frame's error is known from its first beat, and its page may be ready before ``in_last``.
+- The frame-ring stall is modelled as a lane that cannot take the beat completing its second frame until its
+  first frame's page is decoded.
+- Each run chooses at its start whether one core reset and one BIST request will come. An event that is
+  always enabled would otherwise hide every deadlock it can end.
+- Two pocket stages of depth two, one lane each, and the choice reaches its stage in one step.
+- BIST runs on lane 0 only. The TAP drops the request after done, or after an acknowledge without a run.
+- The pipeline model keeps a registered choice from starting on a held lane by having the BIST gate read the
+  choice. The dispatcher does it instead by checking the hold again at the commit, which the model does not
+  contain, so the two forms are argued equal here rather than checked.
+
+The models leave out page data and the lanes' units, more than one reset or BIST request a run, the ``tck``
+crossing (the request is a level seen at once), the spine's latency for beats and choices, and the input bus
+stages, which carry one frame at a time and so cannot reorder. Neither model came near the five-minute
+limit, so neither was cut down for time.
+
+Lane
+----
+
+A lane takes one frame at a time on its input link and produces one page on its output link. It holds up to
+two frames, one in the literal stage (parse, Huffman table build, literal decode) and one in the sequence
+stage (FSE table build, sequence decode, copy, drain).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Loop that sets its speed
+   * - parse
+     - ``lane_parse``
+     - none
+   * - Huffman
+     - ``lane_huffman``
+     - each stream's bit position updates within four cycles, and four streams share one table read a cycle
+   * - sequence
+     - ``lane_sequence``
+     - one sequence every two cycles, including the three table reads
+   * - copy
+     - ``lane_copy``, ``lane_lit_port``
+     - one history read or write a cycle
+   * - BIST
+     - ``lane_mbist``
+     - none
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Contents
+     - Owner
+   * - ``u_frame_ram``
+     - fakeram_256x128
+     - compressed frame, 4 KB byte ring
+     - frame ring
+   * - ``u_huff_ram``
+     - fakeram_256x128
+     - Huffman decode table, 2,048 entries of 16 bits, 8 a word
+     - Huffman
+   * - ``u_lit_ram``
+     - fakeram_256x128
+     - decoded literals, 4 KB ring
+     - literal port
+   * - ``u_hist_ram``
+     - fakeram_256x128
+     - the page being built
+     - copy
+   * - ``u_ll_ram``, ``u_ml_ram``
+     - fakeram_256x64
+     - literal-length and match-length FSE tables, 512 entries, 2 a word
+     - sequence
+   * - ``u_of_ram``
+     - fakeram7_256x32
+     - offset FSE table, 256 entries, 1 a word
+     - sequence
+
+The macros are single-port with no write mask, and read data is valid only in the cycle after the read.
+Partial words are gathered in registers and written whole. Each macro sits behind a wrapper with a 2:1 BIST
+mux at its pins.
+
+Frame ring
+~~~~~~~~~~
+
+Beats from the input link are gathered into 128-bit words and written whole. Every frame starts at a
+16-byte aligned position, so a frame's last partial word is written at its end. Ring positions are 13-bit
+byte counts modulo 8,192, so that a full ring and an empty one differ. The ring publishes ``avail_pos``, below
+which every byte is readable, and a four-entry FIFO of frame end positions, which parse pops.
+
+The tail of the ring is the oldest byte still needed. It is the sequence unit's hold position if it holds
+one, otherwise the Huffman unit's, otherwise the parse unit's. Each hold is a register updated on the same
+edge as the job handshake that passes it on, so the tail never moves back and never jumps ahead. The writer
+never writes a word at or beyond the tail, which stalls the input link when the ring is full. Parse,
+Huffman and sequence read the ring by word address with fixed priority (sequence, Huffman, parse), and the
+writer goes first when it has a full word.
+
+Job chain
+~~~~~~~~~
+
+The units pass descriptors over valid/ready channels whose payload holds until the transfer.
+
+- Parse checks the frame header, reads block headers and section headers, skips table descriptions and
+  bitstreams, and issues one literal job for each block. Every frame gives exactly one job marked as the last
+  block. An error becomes a job of kind ``LIT_ERROR``, after which parse drops the frame up to its end.
+- Huffman takes the jobs in order, decodes the literals and passes one sequence job per literal job once the
+  block's literals are all written.
+- Sequence builds the three FSE tables, decodes the sequences and issues copy commands: a block command, one
+  command per sequence, a final command with the block's remaining literals, and a frame-end command with the
+  error flag and the end of the frame's literals.
+- An error in a later unit ends the frame there. The unit passes the error down and takes the frame's
+  remaining jobs without stalling, so each frame still gives exactly one frame-end command.
+
+Literal ring
+~~~~~~~~~~~~
+
+Before decoding a block the Huffman unit reserves literal-ring space for the whole regenerated size. Free
+space is counted against ``lit_tail``, the copy unit's read position, which is a register and never moves
+back. A block's literals are placed contiguously from the next free position, and each frame's copy starts
+at the literal position its own literal stage recorded, so an error in one frame cannot shift the next.
+A frame's literals are freed only by its own copy, which starts after its literal stage, so a frame with
+more literals than the ring holds would hang the lane. Parse therefore ends a frame in error before its
+literal sizes (regenerated Huffman sizes plus raw and RLE block sizes) pass 4,096 bytes.
+
+Copy
+~~~~
+
+The copy unit builds the page in the history SRAM with a 16-byte rotator. Both SRAM outputs are registered
+before the rotator and the merged word is registered before the history write, so the rotator has a full
+cycle. Every word not yet written to the history is held in registers, and a match source comes from them
+whenever its word address matches. For offsets under 16 the pattern is doubled (1, 2, 4, 8, 16 and 3, 6, 12,
+15 bytes) so that each pass adds at least 15 bytes. At the frame end the page drains as 256 beats, and page
+N drains before page N+1 starts its copy.
+
+BIST engine
+~~~~~~~~~~~
+
+The lane's engine runs March C- on all seven macros at once, with a shared address and write enable, a solid
+data background and one compare per macro. The six elements take 10 operations an address, 2,560 cycles for
+256 words, about 2,600 with the pipeline. ``start`` is a level: the run begins on its rising edge once the
+lane is idle, ``done`` rises at the end and stays with ``fail`` while ``start`` stays high, and ``fail`` is
+kept until the next run. A lane reset aborts the run.
+
+Errors
+------
+
+An error ends its frame. The lane drops the rest of the frame's input up to ``in_last`` and still returns a
+full page: 256 beats of zero data with the error flag on every beat and last on the 256th. The next frame on
+the lane is decoded normally. The labels are those of the bench's error cases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Found by
+     - Error
+     - Case label
+   * - parse
+     - magic number other than 0xFD2FB528
+     - ``magic``
+   * - parse
+     - dictionary ID flag set
+     - ``dictionary``
+   * - parse
+     - content size absent or other than 4,096
+     - ``content_size``
+   * - parse
+     - content checksum flag set
+     - ``checksum_flag``
+   * - parse
+     - reserved descriptor bit, reserved block type, invalid literal section header, reserved modes bit
+     - ``descriptor_reserved``, ``block_type_reserved``, ``literals_header``, ``sequence_modes_reserved``
+   * - parse
+     - block larger than 4,096 bytes or the ring
+     - ``block_size``
+   * - parse
+     - literal section or sequence header running past its block
+     - ``literals_past_block``, ``sequence_header_past_block``
+   * - parse
+     - ``in_last`` before the end of the last block, or no last block
+     - ``truncated``
+   * - parse
+     - bytes after the last block
+     - ``bytes_after_last_block``, ``sequence_bytes_after_header``
+   * - parse
+     - literal sizes of the frame summing past 4,096
+     - ``literal_sum``
+   * - Huffman
+     - bitstream overrun or underrun, stream sizes that do not match
+     - ``huffman_stream``, ``huffman_jump_table``
+   * - Huffman
+     - bad weights, tree deeper than 11 bits
+     - ``huffman_weights``, ``huffman_too_deep``
+   * - Huffman
+     - treeless literals with no table since the frame began
+     - ``treeless_no_table``
+   * - sequence
+     - Repeat mode with no table since the frame began, bad table description
+     - ``repeat_no_table``, ``sequence_table``
+   * - sequence
+     - code out of range, bitstream overrun or not fully consumed
+     - ``sequence_code_range``, ``sequence_stream``
+   * - sequence
+     - literal length beyond the block's literals
+     - ``literal_length_overrun``
+   * - sequence
+     - offset 0, or beyond the bytes produced in the frame
+     - ``offset_zero``, ``offset_range``
+   * - sequence
+     - output past 4,096 bytes, or a last block ending short of it
+     - ``output_overrun``, ``output_short``
+
+Cycle budget
+------------
+
+The reference page has 2,000 literals in four Huffman streams and 400 sequences, about 2.8 KB compressed, of
+which about 1.4 KB is the literal section and 1.4 KB the sequence section. Lane occupancy, estimated:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Overlaps
+   * - frame load at 8 bytes a cycle
+     - 350
+     - previous frame's sequence stage
+   * - headers and Huffman weights
+     - 150
+     -
+   * - Huffman table fill, 256 words
+     - 260
+     -
+   * - four-stream literal decode, one literal a cycle
+     - 2,040
+     - FSE table builds, once the previous frame has read its last state
+   * - sequence decode, two cycles each
+     - 800
+     - copy of the same frame
+   * - copy and merge
+     - 1,000 to 1,200
+     - sequence decode
+   * - page drain, 256 beats
+     - 256
+     - next frame's literal stage
+
+A lane fed at full rate is bound by its literal stage: 150 + 260 + 2,040 = 2,450 cycles a page. The lane bench
+measures this steady state and prints ``FIGURE page_cycles N``, which must not exceed 3,500.
+
+Eight lanes are bound by the dispatcher and the frame ring instead. The dispatcher sends one frame at a time
+at 8 bytes a cycle, 350 cycles for a reference frame. A lane's ring keeps frame N's sequence section until
+N's sequence decode ends, because the bitstream is read backwards and its first bytes are read last. That
+point is about 175 cycles (the literal section arriving) plus 2,450 (the literal stage) plus 1,150 (the
+sequence stage paced by the copy), 3,775 cycles after N's load began. Frame N+1 needs 2.8 KB of ring beside
+N's 1.4 KB, so its last 104 bytes (13 cycles) wait for that point, and the dispatcher waits with them.
+
+Let ``R`` be the round, the time between two frame starts on one lane, and ``T`` the time the dispatcher
+spends on one frame. Every lane is in the same position, so ``R = 8 T`` and ``T = max(350, 3,788 - R)``. This
+gives ``T = 3,788 / 9``, about 421 cycles, and ``R`` about 3,370 cycles. Over the copy estimate of 1,000 to
+1,200 cycles ``R`` runs from about 3,230 to 3,410, which is 2.5% to 7.6% inside the 3,500-cycle target. The
+margin is small, and the sequence stage's length decides it.
+
+The target is 8 x 4,096 bytes in 3,500 cycles, which is 9,362 output bytes per 1,000 core cycles (about
+7.5 GB/s at 800 MHz). The top bench measures it on a sustained stream of reference pages and prints
+``FIGURE out_bytes_per_kcycle N``, which must be at least 9,362. At ``R`` of 3,370 the figure is about 9,720.
+Only the top bench sees the dispatcher and the ring stall. Literal-heavy pages (about 3.7 KB and 3,700
+literals) spend about 4,200 cycles in the literal stage and do not meet this rate. They serve the power
+activity, which the requirements set on them. One page alone takes about 4,300 cycles from first beat to
+last.
+
+Timing-critical loops
+~~~~~~~~~~~~~~~~~~~~~
+
+- Sequence loop, two one-cycle stages budgeted apart. Stage A: SRAM clock-to-output (218 ps typical, 240 ps
+  with the derate, likely 300 to 320 ps at SS), entry select and the sum of the bit counts, about 0.9 ns,
+  an estimate. Stage B: the field extractions, new state as base plus bits, the BIST mux and the SRAM address
+  setup (50 ps), about 1.0 ns. Each table entry stores its extra-bit count at build time, so stage A needs no
+  second look-up.
+- Huffman loop: peek 11 bits, table read, entry select, position update and the next peek in four cycles
+  per stream.
+- Copy rotator: a full cycle between registers, as above.
+- BIST muxes: one 2:1 level at each wrapper, placed by the macro pins.
+
+Test logic
+----------
+
+- Full scan. Every flop but the TAP's is a scan flop. ASAP7's scan flop has only QN, so chains invert.
+- Eight chains per lane and four at the top, each level balanced within 10 flops and stitched by placement
+  after global placement. Chain k of an upper lane and chain k of the lower lane facing it are joined in
+  their pocket through a lockup latch: 32 lane chains and 4 top chains, in on the north edge and out on the
+  south.
+- Lockup latches (DLLx1) where a chain changes clock (``clk`` to ``axil_clk``) and at every lane scan output.
+- Clock gating with ICGx cells and SE on ``scan_en``: coarse gates per unit behind ``clock_gate``, fine gates
+  from synthesis.
+- Memory BIST runs on lanes that the TAP masks in MBIST_CTRL, as described under the ordering protocol. The
+  BIST map lists the 56 macros by lane and fail bit. The gate-level BIST simulation uses the project's SRAM
+  models, because the kit's models OR their writes, and one run has a stuck bit that must fail.
+
+BIST control from the TAP
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The start bit of MBIST_CTRL is a level request. It enters the core clock through a two-stage synchronizer
+that the core reset does not reset. A register ``armed`` resets low and is set while the synchronized request
+is low. A session begins when the request is high and ``armed`` is set, and the lane mask is sampled then.
+A request that is already high when a core reset ends is therefore acknowledged without a run, and a new run
+needs the request seen low first. The session ends when the request falls. A lane already running keeps its
+start until it reports done, so a TAP reset lets the run finish. A core reset aborts every run and clears done.
+
+Floorplan and clocking
+----------------------
+
+Sizes
+~~~~~
+
+The lane has 24,000 instances, about 3,600 um2 (estimate), and 7,374 um2 of macros: four 256x128 of
+16.72 x 84 um, two 256x64 of 16.72 x 42 um and one 256x32 of 8.36 x 42 um. At 53% utilization over the L the
+core is (3,600 + 7,374) / 0.53, about 20,700 um2. An L whose notch is a third of its width and depth covers
+8/9 of its bounding box, so the box is about 153 x 153 um and the notch 51 x 51 um.
+
+The top is two rows of four lanes with 10 um plain channels between lanes. Four boxes of 153 um and three
+channels give 642 um, and two rows with the 10 um spine channel give 316 um, so with the edge rings the die
+is about 660 x 335 um (0.22 mm2, estimate). The outline joins the limits at RTL freeze, from the trial area.
+The top's 15,000 instances (about 2,250 um2) go into four pockets of 51 x 112 um, about 10% of their area.
+
+Lane floorplan
+~~~~~~~~~~~~~~
+
+- The lane is hardened as an L: its die is the bounding box, its core the L, and the notch holds no lane
+  cell, wire or obstruction on M1 to M6. The notch is at the north-east corner in the lane's own frame, and
+  every lane port sits on its two inner edges.
+- Every macro pin is on the macro's long left edge on M4, which runs horizontally, so the macros keep R0 or
+  MY and stand in columns with their long edges vertical. Columns go in mirrored pairs facing a shared pin
+  channel a few um wide, and signals leave it on M5 and M6 over the macros.
+- Two pairs, about 76 um wide and 126 um tall (an 84 um and a 42 um macro stacked), fill the west of the L,
+  where it is full height. The logic takes the east, next to the notch. The history and the frame ring sit
+  nearest the notch, the Huffman table beside the literal decoder, the three FSE tables around the sequence
+  decoder, and the literal ring and history on either side of the copy unit.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+- The upper row is mirrored (MX), so the notches face each other across a 10 um spine channel. Each facing
+  pair of notches forms a pocket of about 51 x 112 um that holds both lane stages, the spine stage and the
+  spine repeaters.
+- The dispatcher sits in the west pocket and the collector in the east pocket. The registers, TAP, BIST
+  sequencer and reset synchronizers sit in a middle pocket near the south pins, reached through the channel
+  between lanes 1 and 2.
+- M7 runs vertically, so east-west top wiring uses the spine on M2 to M6. The spine carries about 300 wires
+  between pockets (input bus with lane valids, output bus, choices, BIST, reset and scan) against 641 raw
+  tracks in the 10 um channel. Separate links for every lane would need up to 940 and do not fit.
+- Pins: stream input on the west edge, stream output on the east, AXI4-Lite and TAP on the south, ``clk``
+  and ``rst_n`` at the south centre, scan inputs on the north and scan outputs on the south.
+- The hardened lane is a rectangle to the placer and to sign-off. Where a check reads the lane by its
+  bounding box, the project's own check that no top instance overlaps the lane's L stands in.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+Each lane has its own clock tree from its ``clk`` pin on the notch edge. The top's tree starts at the south
+centre pin, runs north to the spine and along it, and balances the pocket registers against the lanes'
+insertion delay, taken from the lane's timing view. ``axil_clk`` has its own pin and feeds only the register
+block in the middle pocket. ``tck`` feeds only the TAP.
+
+Power
+~~~~~
+
+- Lanes use M1 to M6 for signals and supply. The top routes signals on M1 to M7, and M8 and M9 carry only
+  supply. The lane's power pins are its M6 straps, on which the top's M7 straps land.
+- Bumps at 50 um pitch feed an M9 and M8 mesh, and sign-off gets the bump positions as sources.
+- Workload power: the SRAMs at 3 mW per 256x128, 2 mW per 256x64 and 1.5 mW per 256x32 give 17.5 mW a lane
+  and 140 mW in all. With the logic the total is about 275 mW, 1.3 W/mm2 (estimate).
+- Static drop scales with current, so 3% at 1.25 times the workload power is 2.4% at the workload power. The
+  levels' drops add, so it is shared as 0.8% in the lane and 1.6% at the top.
+
+Port budgets
+------------
+
+Every lane port is a register-to-register crossing between the lane and its spine stage in the pocket. The
+top's side of each crossing gets 60% of the cycle and the lane keeps 500 ps for its first and last logic
+level, so the lane's inputs have 750 ps input delay and its outputs 750 ps output delay against the 1.25 ns
+clock in ``func``, ``capture`` and ``bist``. In ``shift`` the same shares of the 10 ns cycle apply. The top must
+therefore start or end every such path at one of its own registers. A path through top logic from one lane's
+output pin to another lane's input pin gets only the 250 ps left between the two lanes' shares.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top interface
+     - Clock
+     - Input and output delay
+     - Modes
+   * - page input (``s_axis_*``)
+     - ``clk``
+     - 650 ps
+     - ``func``, ``bist``, ``tap``
+   * - page output (``m_axis_*``)
+     - ``clk``
+     - 480 ps
+     - ``func``, ``bist``, ``tap``
+   * - registers (``s_axil_*``)
+     - ``axil_clk``
+     - 1.0 ns
+     - ``func``, ``bist``, ``tap``
+   * - TAP (``tms``, ``tdi``, ``tdo``)
+     - ``tck``
+     - 8 ns
+     - ``func``, ``bist``, ``tap``
+
+The budget of each interface applies to both directions. The stream ports are registered at the die edge.
+In ``shift`` and ``capture`` the constraints give every port a value with a written reason, and the scan ports
+have a budget in ``shift``.
+
+Test plan
+---------
+
+The lane bench is ``tb/zdec_lane_tb.sv`` and the top bench ``tb/zdec_tb.sv``. Each takes ``+test=NAME`` and
+``+seed=N``, checks every output beat against the reference model's page, checks that every page owed
+arrives within its stall limit, and ends with ``BENCH PASS`` or ``BENCH FAIL``. Every top run starts with all
+three resets at their minimum length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane run
+     - What it checks
+   * - ``ref``
+     - reference pages back to back, then the literal-heavy set: table builds across frames, literal-ring
+       reservation and the frame-ring stall
+   * - ``formats``
+     - raw, RLE, treeless, Repeat mode, two-block and FSE-table frames with input gaps and output
+       back-pressure
+   * - ``overlap``
+     - offsets 1, 3, 15, 16, 17, 31 and 47 at every start byte with lengths 3 and 64, and the all-zero page
+   * - ``malformed``
+     - every error case, each followed by a good frame, including truncated, one-byte and overlong frames
+   * - ``workload``
+     - sustained reference frames, printing ``FIGURE page_cycles``
+   * - ``stress``
+     - sustained literal-heavy frames under heavy back-pressure and input gaps
+   * - ``reset``
+     - reset alone during a frame's input, during a page's output and at a random point, at the minimum
+       length, each followed by an access in the first cycle
+   * - ``reset_start``
+     - first reset at the minimum length from a random start state
+   * - ``bist``
+     - BIST on an idle lane, traffic after it, BIST requested in the middle of a frame, a second run
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top run
+     - What it checks
+   * - ``workload``
+     - sustained reference pages on eight lanes, printing ``FIGURE out_bytes_per_kcycle``, then literal-heavy
+       pages for the power activity
+   * - ``order``
+     - slow and fast pages on a west and an east lane with error pages and back-pressure, so that a later page
+       is ready before an earlier one, and back-to-back one-beat frames
+   * - ``traffic``
+     - every case on all lanes with input gaps and random ``m_axis_tready``
+   * - ``regs``
+     - register reset values and access, handshake orders, unmapped addresses, a read and a write of CONTROL
+       together, the lane mask, counters and STATUS
+   * - ``tap``
+     - IDCODE after ``trst_n`` with ``tck`` stopped, straight into Shift-IR, BYPASS, the TAP beside traffic
+   * - ``mbist``
+     - BIST requested from the TAP alone on lanes holding frames during traffic, then held lanes taking no
+       frame and released lanes decoding again
+   * - ``mbist_reset``
+     - a request across a core reset starting nothing, a new run after the request is low, and a TAP reset
+       after a run
+   * - ``core_reset``
+     - core reset alone in mid-traffic at the minimum length, with frames in the lanes and a page on the
+       output, keeping the registers and the TAP
+   * - ``axil_reset``
+     - AXI4-Lite reset alone in mid-traffic while decoding goes on, with a read held through the reset
+   * - ``tap_reset``
+     - TAP reset alone in mid-traffic and during a BIST run, which finishes
+   * - ``resets_together``
+     - all three resets together in mid-traffic, each followed by an access in its first cycle
+   * - ``reset_phase``
+     - each reset released in each cycle of a transfer between ``clk`` and ``axil_clk``
+
+Own scripts cover what sign-off does not: the scan shift simulation through every chain, the four-state
+reset simulation (no control output unknown after reset), the BIST simulation on the final netlist with one
+stuck-bit run, flat timing across the hierarchy, and the floorplan and scan targets (utilization over the L,
+channel width, SLVT share, chain count and balance, lockup latches, scan-only wire length). Each finding of
+the design review and its covering test or run is listed in the design review table.
