@@ -1,0 +1,59 @@
+BUILD := build
+LANE_SIZE ?= 153.0
+
+design_files = $(shell python3 -c "import json,sys; print(' '.join(json.load(open('$(1)'))['files']))")
+LANE_RTL := $(call design_files,designs/zdec_lane.json)
+TOP_RTL := $(call design_files,designs/zdec.json)
+LANE_SDC := $(wildcard constraints/zdec_lane/*.sdc)
+TOP_SDC := $(wildcard constraints/zdec/*.sdc)
+
+.PHONY: all cases model lane-synth lane-place top-synth check-floorplan bench ci clean
+all: lane-place
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@cat $(filter-out FORCE,$^) | md5sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+.PHONY: FORCE
+$(BUILD)/zdec_lane/rtl.md5: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl FORCE ; $(content_stamp)
+$(BUILD)/zdec/rtl.md5: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl FORCE ; $(content_stamp)
+$(BUILD)/zdec_lane/floorplan.md5: flow/zdec_lane/config.mk flow/zdec_lane/*.tcl flow/common/*.tcl FORCE ; $(content_stamp)
+
+# FLOW CONSTRAINTS
+# The flow copies its SDC elsewhere, so it gets the mode's setting and the shared file in one piece.
+$(BUILD)/zdec_lane/flow.sdc: constraints/zdec_lane/lane.sdc
+	mkdir -p $(@D)
+	(echo "set lane_mode flow"; cat $<) > $@
+
+$(BUILD)/zdec/flow.sdc: constraints/zdec/zdec.sdc
+	mkdir -p $(@D)
+	(echo "set top_mode flow"; cat $<) > $@
+
+# TEST FRAMES
+cases:
+	python3 tests/cases/gen_frames.py
+
+# PROTOCOL MODELS
+include murphi/model.mk
+
+# TOOL RULES
+include tools/tools.mk
+
+lane-synth: $(BUILD)/zdec_lane/synth/synth.v
+lane-place: $(BUILD)/zdec_lane/place/zdec_lane.def
+top-synth: $(BUILD)/zdec/synth/synth.v
+
+check-floorplan: $(BUILD)/zdec_lane/place/zdec_lane.def
+	python3 scripts/check_floorplan.py --level zdec_lane $<
+
+# CI
+ci:
+	signoff run signoff/zdec_lane.toml --only lock,design,bench --out $(BUILD)/signoff/ci_lane
+	signoff run signoff/zdec.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top
+	$(MAKE) lane-place check-floorplan
+
+clean:
+	rm -rf $(BUILD)/zdec_lane $(BUILD)/zdec

@@ -1,0 +1,2 @@
+set top_mode func
+source [file join [file dirname [info script]] zdec.sdc]

@@ -1,0 +1,2 @@
+set lane_mode bist
+source [file join [file dirname [info script]] lane.sdc]

@@ -1,0 +1,53 @@
+include = "signoff/zdec_lane.limits.toml"
+design = "designs/zdec_lane.json"
+
+[files]
+synth = "build/zdec_lane/synth/synth.v"
+def = "build/zdec_lane/final/zdec_lane.def"
+gds = "build/zdec_lane/final/zdec_lane.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/zdec_lane/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zdec_lane/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/zdec_lane/capture.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/zdec_lane/bist.sdc"]
+
+# Lane port budgets: each side of the lane edge keeps 60% of the cycle.
+[[timing.port]]
+name = "*"
+modes = ["func", "capture", "bist"]
+input_ns = [0.0, 0.75]
+output_ns = [0.0, 0.75]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and lockup latches are stitched after global placement"
+
+[power]
+workload = "test=workload"
