@@ -1,0 +1,34 @@
+# Synthesis: gatesyn. Place and route: laypnr running OpenROAD-flow-scripts. Simulation: poppy.
+# Equivalence: eqcheck.
+PNR := /usr/local/bin/laypnr
+KIT_LIB := $(BUILD)/kit/lib
+NUM_CORES ?= 8
+
+# RUN-TIME COPY OF THE KIT'S LIBERTY
+$(KIT_LIB)/.done:
+	mkdir -p $(KIT_LIB)
+	for f in $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_SS_nldm_* $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_FF_nldm_* $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_TT_nldm_*; do \
+	  case $$f in *.gz) zcat $$f > $(KIT_LIB)/$$(basename $$f .gz);; *) cp $$f $(KIT_LIB)/;; esac; done
+	cp $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_256x32.lib $(KIT_LIB)/
+	touch $@
+
+# SYNTHESIS
+$(BUILD)/zdec_lane/synth/synth.v: $(BUILD)/zdec_lane/rtl.md5 $(KIT_LIB)/.done
+	mkdir -p $(@D)
+	gatesyn tools/synth.tcl zdec_lane $(@D) $(KIT_LIB) constraints/zdec_lane/func.sdc $(LANE_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+
+$(BUILD)/zdec/synth/synth.v: $(BUILD)/zdec/rtl.md5 $(KIT_LIB)/.done
+	mkdir -p $(@D)
+	gatesyn tools/synth.tcl zdec $(@D) $(KIT_LIB) constraints/zdec/func.sdc $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+
+# PLACE AND ROUTE
+LANE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/zdec_lane/config.mk \
+  OPENROAD_EXE=$(PNR) WORK_HOME=$(CURDIR)/$(BUILD)/zdec_lane/orfs NUM_CORES=$(NUM_CORES) \
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/zdec_lane/synth/synth.v LANE_SIZE=$(LANE_SIZE)
+LANE_RESULTS = $(BUILD)/zdec_lane/orfs/results/asap7/zdec_lane/base
+
+$(BUILD)/zdec_lane/place/zdec_lane.def: $(BUILD)/zdec_lane/synth/synth.v $(BUILD)/zdec_lane/floorplan.md5 $(BUILD)/zdec_lane/flow.sdc
+	$(LANE_ORFS) do-yosys do-1_synth do-floorplan do-place
+	mkdir -p $(@D)
+	echo "read_db $(LANE_RESULTS)/3_place.odb; write_def $@" > $(@D)/write_def.tcl
+	$(PNR) -exit $(@D)/write_def.tcl
