@@ -20,6 +20,9 @@ LEVELS = (-7, -1, 1, 2, 3, 5, 9, 15, 19, 22)
 # follows, it takes frames without a content size, and its fast Huffman decoder
 # does not check that a stream is exactly consumed.
 LIBRARY_ACCEPTS = {"bytes_after_last_block", "content_size", "huffman_stream"}
+# Blocks over the frame ring's 4,080 bytes are legal Zstandard, so the library decodes them; the lane
+# rejects those over 4,096 like the library, and the others by the ring rule alone.
+RING_ONLY = "block_size"
 
 
 # SOURCE PAGES
@@ -99,7 +102,9 @@ def check_malformed(tally, label, frame, reason):
     page, found = model.decode_page(frame)
     if page is not None or found != reason:
         tally.fail(label, "expected error %s, model gives %s" % (reason, found or "a page"))
-    if library_decode(frame) is not None and reason not in LIBRARY_ACCEPTS:
+    library = library_decode(frame)
+    ring_only = reason == RING_ONLY and library is not None and len(library) == PAGE_BYTES
+    if library is not None and reason not in LIBRARY_ACCEPTS and not ring_only:
         tally.fail(label, "library accepts a frame that should fail with %s" % reason)
 
 

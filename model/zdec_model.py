@@ -1,4 +1,7 @@
 PAGE_BYTES = 4096
+# The frame ring writes whole 16-byte words, so a block that must be resident at once (a compressed block,
+# or a raw block that is not the last) fits only up to one word less than the ring.
+RING_BLOCK = 4080
 MAGIC = 0xFD2FB528
 HUFFMAN_MAX_BITS = 11
 MAX_WEIGHTS = 255
@@ -548,6 +551,8 @@ def decode_frame(frame):
         if block_type == 3:
             fail("block_type_reserved")
         if block_size > PAGE_BYTES:
+            fail("block_size")
+        if block_size > RING_BLOCK and (block_type == 2 or (block_type == 0 and not last)):
             fail("block_size")
         stored = 1 if block_type == 1 else block_size
         if position + stored > len(data):

@@ -312,14 +312,20 @@ def case_allzero():
 def case_bigblock():
     rng = random.Random(8500)
     data = bytes(rng.randrange(256) for _ in range(PAGE_BYTES))
-    for match_length in range(3, 64):
+    frames = {}
+    for match_length in range(3, 80):
         frame = encoder.FrameEncoder()
         literals = data[:PAGE_BYTES - match_length]
         section = frame.compressed_block(literals, [(2000, match_length, 1500)], literal_mode="raw",
                                          modes=("predefined", "predefined", "predefined"), last=True)
-        if len(section) == PAGE_BYTES:
-            return [finished(frame, "compressed block of exactly 4096 bytes, raw literals")]
-    raise SystemExit("bigblock: no match length gives a 4096-byte block")
+        if len(section) == model.RING_BLOCK and "fits" not in frames:
+            frames["fits"] = finished(frame, "compressed block of 4080 bytes, the largest the ring holds")
+        if len(section) == model.RING_BLOCK + 1 and "over" not in frames:
+            frames["over"] = Frame(frame.finish(), "compressed block of 4081 bytes, one over the ring",
+                                   reason="block_size")
+    if len(frames) != 2:
+        raise SystemExit("bigblock: no match length gives a block of 4080 or 4081 bytes")
+    return [frames["fits"], frames["over"]]
 
 
 # MALFORMED CASES
