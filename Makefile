@@ -1,5 +1,5 @@
 BUILD := build
-LANE_SIZE ?= 153.0
+LANE_SIZE ?= 192.78
 
 design_files = $(shell python3 -c "import json,sys; print(' '.join(json.load(open('$(1)'))['files']))")
 LANE_RTL := $(call design_files,designs/zdec_lane.json)
@@ -47,7 +47,7 @@ lane-place: $(BUILD)/zdec_lane/place/zdec_lane.def
 top-synth: $(BUILD)/zdec/synth/synth.v
 
 check-floorplan: $(BUILD)/zdec_lane/place/zdec_lane.def
-	python3 scripts/check_floorplan.py --level zdec_lane $<
+	openroad -python -exit scripts/check_floorplan.py --def $< --config flow/zdec_lane/config.mk --limits signoff/zdec_lane.limits.toml
 
 # CI
 ci:

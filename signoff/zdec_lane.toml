@@ -34,7 +34,15 @@ sdc = ["constraints/zdec_lane/capture.sdc"]
 name = "bist"
 sdc = ["constraints/zdec_lane/bist.sdc"]
 
-# Lane port budgets: each side of the lane edge keeps 60% of the cycle.
+# Lane port budgets: each side of the lane edge keeps 60% of the cycle; the scan outputs leave from lockup
+# latches on the falling edge and keep 60% of the half cycle.
+[[timing.port]]
+name = "scan_out*"
+modes = ["func", "capture", "bist"]
+output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = "*"
 modes = ["func", "capture", "bist"]

@@ -1,9 +1,4 @@
-# SCAN FLOP SWAP
-# Every plain flop becomes the scan flop of the same drive, in place, with its D, CLK and QN nets kept and
-# SE on scan_en. SI stays open until the chains are stitched after the first global placement.
-# Rule: a flop with an asynchronous reset or set (DFFASRHQN) stays out of the chains, because no scan flop
-# of the kit has one. These are the TAP and the reset synchronizers. Instances that match a pattern in
-# SCAN_EXCLUDE are kept out as well.
+# SCAN ENABLE
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -21,6 +16,9 @@ if {$enable_net eq "NULL"} {
 set exclude_patterns [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
 
 # FLOPS
+# Rule: a flop with an asynchronous reset or set (DFFASRHQN) stays out of the chains, because no scan flop
+# of the kit has one. These are the TAP's and the reset synchronizers' flops. Instances that match a
+# pattern in SCAN_EXCLUDE stay out as well.
 set swapped 0
 set excluded 0
 set asynchronous 0
@@ -48,6 +46,8 @@ foreach inst [$block getInsts] {
   lappend plain_flops $inst
 }
 
+# Each flop is rebuilt as the scan flop of the same drive and Vt, in place, with D, CLK and QN kept and SE
+# on scan_en. SI stays open until the chains are stitched after the first global placement.
 foreach inst $plain_flops {
   set master_name [[$inst getMaster] getName]
   if {![regexp {^DFFHQN(x[123]_.*)$} $master_name -> suffix]} {
@@ -89,10 +89,13 @@ foreach inst $plain_flops {
 # Gates that synthesis inferred may have SE tied low, so every ICG test enable goes to scan_en.
 set gates 0
 set gates_moved 0
+set clock_gates {}
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_gates $inst
   }
+}
+foreach inst $clock_gates {
   set enable_pin [$inst findITerm SE]
   if {$enable_pin eq "NULL"} {
     continue
@@ -102,6 +105,13 @@ foreach inst [$block getInsts] {
   if {$net ne $enable_net} {
     if {$net ne "NULL"} {
       $enable_pin disconnect
+      # A tie cell left driving nothing goes too.
+      set drivers [lmap term [$net getITerms] {$term getInst}]
+      if {[llength $drivers] == 1 && [llength [$net getBTerms]] == 0 && \
+          [string match TIE* [[[lindex $drivers 0] getMaster] getName]]} {
+        odb::dbInst_destroy [lindex $drivers 0]
+        odb::dbNet_destroy $net
+      }
     }
     $enable_pin connect $enable_net
     incr gates_moved

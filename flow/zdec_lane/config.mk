@@ -23,8 +23,9 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
 export GDS_ALLOW_EMPTY = fakeram.*
 
 # FLOORPLAN
-# The die is the L's bounding box; the footprint script cuts the rows out of the north-east notch.
-export LANE_SIZE ?= 153.0
+# The die is the L's bounding box; the footprint script cuts the rows out of the north-east notch. The side
+# is a multiple of 0.81 um, so that its third falls on both the site and the row grid.
+export LANE_SIZE ?= 192.78
 export DIE_AREA = 0 0 $(LANE_SIZE) $(LANE_SIZE)
 export CORE_AREA = 0.972 0.972 $(shell echo "$(LANE_SIZE) - 0.972" | bc) $(shell echo "$(LANE_SIZE) - 0.972" | bc)
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/zdec_lane/footprint.tcl
@@ -38,6 +39,15 @@ export TAPCELL_TCL = $(PROJECT_DIR)/flow/common/tapcell.tcl
 # ROUTING LAYERS
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# SCAN
+# Flops become scan flops after the floorplan; chains are stitched by location after the first global
+# placement and ordered again on the final one.
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_OUTPUT_LOCKUP = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.62

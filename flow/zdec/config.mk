@@ -1,0 +1,50 @@
+export DESIGN_NAME = zdec
+export DESIGN_NICKNAME = zdec
+export PLATFORM = asap7
+
+FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/../..)
+
+# NETLIST AND CONSTRAINTS
+export TOP_WORK ?= $(PROJECT_DIR)/build/zdec
+export SDC_FILE = $(TOP_WORK)/flow.sdc
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT
+
+# LANE VIEWS
+# The cover views stand in for the lane while the top's cells are placed (see cover.tcl).
+export LANE_VIEWS ?= $(PROJECT_DIR)/build/zdec_lane/views
+export ADDITIONAL_LEFS = $(LANE_VIEWS)/zdec_lane.lef $(TOP_WORK)/cover/zdec_lane_cover.lef
+export ADDITIONAL_LIBS = $(LANE_VIEWS)/zdec_lane_slow.lib $(TOP_WORK)/cover/zdec_lane_bar.lib
+export GDS_ALLOW_EMPTY = zdec_lane.*
+
+# FLOORPLAN
+# Two rows of four lanes with the lane's own size, 10 um channels between them and a margin for the pins
+# all round. The die follows from the lane's abstract.
+LANE_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(LANE_VIEWS)/zdec_lane.lef)
+LANE_HEIGHT := $(shell awk '$$1 == "SIZE" {print $$4; exit}' $(LANE_VIEWS)/zdec_lane.lef)
+export LANE_CHANNEL = 10
+export LANE_MARGIN = 10.8
+TOP_WIDTH := $(shell echo "2 * $(LANE_MARGIN) + 4 * $(LANE_WIDTH) + 3 * $(LANE_CHANNEL)" | bc)
+TOP_HEIGHT := $(shell echo "2 * $(LANE_MARGIN) + 2 * $(LANE_HEIGHT) + $(LANE_CHANNEL)" | bc)
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = 1.08 1.08 $(shell echo "$(TOP_WIDTH) - 1.08" | bc) $(shell echo "$(TOP_HEIGHT) - 1.08" | bc)
+
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/zdec/pins.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/zdec/lanes.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/zdec/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/zdec/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/zdec/bumps.tcl
+
+# ROUTING LAYERS
+# M8 and M9 carry supply only.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/zdec/place_start.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/zdec/place_end.tcl
+export PLACE_DENSITY = 0.60
+export SKIP_REPORT_METRICS = 1

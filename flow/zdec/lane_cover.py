@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+import argparse
+import re
+
+
+def read_pins(lef_text):
+    start = lef_text.index("  PIN ")
+    end = lef_text.index("  OBS")
+    return lef_text[start:end]
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lef", required=True)
+    parser.add_argument("--notch", required=True)
+    parser.add_argument("--lib", required=True)
+    parser.add_argument("--out-lef", required=True)
+    parser.add_argument("--out-lib", required=True)
+    args = parser.parse_args()
+
+    lef_text = open(args.lef).read()
+    width, height = (float(v) for v in re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", lef_text).groups())
+    notch_x, notch_y = (float(v) for v in open(args.notch).read().split())
+
+    # The bar keeps every pin of the lane where it is, also those that lie above its own outline, and the
+    # arm covers the rest of the L without pins.
+    with open(args.out_lef, "w") as out:
+        out.write('VERSION 5.8 ;\nBUSBITCHARS "[]" ;\nDIVIDERCHAR "/" ;\n\n')
+        out.write("MACRO zdec_lane_bar\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n")
+        out.write(f"  SIZE {width:g} BY {notch_y:g} ;\n")
+        out.write(read_pins(lef_text))
+        out.write("END zdec_lane_bar\n\n")
+        out.write("MACRO zdec_lane_arm\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n")
+        out.write(f"  SIZE {notch_x:g} BY {height - notch_y:g} ;\n")
+        out.write("END zdec_lane_arm\n\nEND LIBRARY\n")
+
+    # BAR TIMING
+    lib_text = open(args.lib).read()
+    lib_text = re.sub(r"library\s*\(\s*\"?(\w+)\"?\s*\)", r"library (\1_bar)", lib_text, count=1)
+    lib_text, cells = re.subn(r"cell\s*\(\s*\"?zdec_lane\"?\s*\)", "cell (zdec_lane_bar)", lib_text)
+    if cells != 1:
+        raise SystemExit(f"{args.lib}: expected one cell zdec_lane, found {cells}")
+    open(args.out_lib, "w").write(lib_text)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,27 @@
+# SUPPLY NETS
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# TOP GRID
+# Rails in the top's rows, vertical M7 straps over the whole die, and the M8 and M9 mesh under the bumps.
+# Each bump column gets a VDD and a VSS strap on M9, 5 um apart, so that a bump of either net lands on
+# its own strap (bumps.tcl).
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 25.0 -offset 10.0
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 50.0 -offset 20.7
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+# The default via arrays between M8 and M9 break the kit's rules.
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# LANE PINS
+# The lanes' supply pins are their M6 straps. The M7 straps cross them and drop vias at a wider cut pitch,
+# since the default V6 arrays break the spacing rule.
+define_pdn_grid -name lanes -macro -cells {zdec_lane} -voltage_domains CORE
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078

@@ -1,0 +1,63 @@
+# TOP LEVEL
+# The lane is hardened: the top is synthesized with the lane as a cell of its timing view and placed with
+# its LEF abstract. TOP_WORK and LANE_VIEWS may point elsewhere for a trial run.
+TOP_WORK ?= $(BUILD)/zdec
+LANE_VIEWS ?= $(BUILD)/zdec_lane/views
+LANE_PLACED_DB := $(BUILD)/zdec_lane/orfs/results/asap7/zdec_lane/base/3_place.odb
+LANE_ODB ?= $(LANE_PLACED_DB)
+TOP_FILES := $(filter-out rtl/lane/%,$(TOP_RTL))
+TOP_RESULTS = $(TOP_WORK)/orfs/results/asap7/zdec/base
+
+.PHONY: lane-views top-netlist top-place top-timing top-check top-image
+lane-views: $(LANE_VIEWS)/zdec_lane.lef $(LANE_VIEWS)/zdec_lane_slow.lib $(LANE_VIEWS)/zdec_lane_fast.lib
+top-netlist: $(TOP_WORK)/netlist/synth.v
+top-place: $(TOP_WORK)/place/zdec.def
+top-timing: $(TOP_WORK)/place/timing.rpt
+top-image: $(TOP_WORK)/place/zdec.png
+
+# The lane's database is written together with its DEF.
+ifeq ($(LANE_ODB),$(LANE_PLACED_DB))
+$(LANE_ODB): $(BUILD)/zdec_lane/place/zdec_lane.def ;
+endif
+
+# FLOW CONSTRAINTS
+ifneq ($(TOP_WORK),$(BUILD)/zdec)
+$(TOP_WORK)/flow.sdc: constraints/zdec/zdec.sdc
+	mkdir -p $(@D)
+	(echo "set top_mode flow"; cat $<) > $@
+endif
+
+# LIBRARIES FOR THE TOP
+$(TOP_WORK)/lib/.done: $(KIT_LIB)/.done $(LANE_VIEWS)/zdec_lane_slow.lib
+	mkdir -p $(@D)
+	ln -sf $(abspath $(wildcard $(KIT_LIB)/*.lib)) $(@D)/
+	ln -sf $(abspath $(LANE_VIEWS)/zdec_lane_slow.lib) $(@D)/zdec_lane_slow.lib
+	touch $@
+
+# LANE COVERS FOR PLACEMENT
+$(TOP_WORK)/cover/zdec_lane_cover.lef $(TOP_WORK)/cover/zdec_lane_bar.lib &: $(LANE_VIEWS)/zdec_lane.lef $(LANE_VIEWS)/zdec_lane_slow.lib flow/zdec/lane_cover.py
+	mkdir -p $(@D)
+	python3 flow/zdec/lane_cover.py --lef $(LANE_VIEWS)/zdec_lane.lef --notch $(LANE_VIEWS)/zdec_lane.notch \
+	  --lib $(LANE_VIEWS)/zdec_lane_slow.lib --out-lef $(TOP_WORK)/cover/zdec_lane_cover.lef \
+	  --out-lib $(TOP_WORK)/cover/zdec_lane_bar.lib
+
+# PLACEMENT CHECK
+# The lane is a rectangle to the legalizer, so the top's own check holds every top cell out of each L.
+# It must also reject a layout with one pocket cell moved into a lane.
+TOP_CELL_LEFS = $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+top-check: $(TOP_WORK)/place/zdec.def
+	python3 scripts/check_top_placement.py --def $< --lane-lef $(LANE_VIEWS)/zdec_lane.lef \
+	  --notch $(LANE_VIEWS)/zdec_lane.notch $(TOP_CELL_LEFS:%=--cell-lef %)
+	python3 tests/cases/check_top_placement/make_bad_layout.py $< $(TOP_WORK)/place/bad_layout.def
+	if python3 scripts/check_top_placement.py --def $(TOP_WORK)/place/bad_layout.def \
+	  --lane-lef $(LANE_VIEWS)/zdec_lane.lef --notch $(LANE_VIEWS)/zdec_lane.notch \
+	  $(TOP_CELL_LEFS:%=--cell-lef %); then echo "check_top_placement passed a bad layout"; exit 1; fi
+
+# PICTURE
+# Supply wires are left out of the picture's copy of the DEF, so that the cells show.
+$(TOP_WORK)/place/zdec.png: $(TOP_WORK)/place/zdec.def
+	awk '/^SPECIALNETS/,/^END SPECIALNETS/ {next} {print}' $< > $(TOP_WORK)/place/picture.def
+	QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP_WORK)/place/picture.def IMAGE_FILE=$@ \
+	  EXTRA_LEFS=$(LANE_VIEWS)/zdec_lane.lef openroad -exit scripts/layout_image.tcl > $(TOP_WORK)/place/picture.log 2>&1
+
+include tools/top_tools.mk

@@ -1,0 +1,111 @@
+# Run once for each view, in a session of its own: LANE_VIEW is lef, slow or fast. LANE_ODB names the
+# lane's database, LANE_VIEW_DIR the output folder, KIT_LIB the folder of the kit's Liberty.
+set view $::env(LANE_VIEW)
+set view_dir $::env(LANE_VIEW_DIR)
+file mkdir $view_dir
+
+read_db $::env(LANE_ODB)
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# LEF ABSTRACT
+if {$view eq "lef"} {
+  source [file join [file dirname [info script]] notch.tcl]
+  lassign [notch_corner] notch_x notch_y
+  set die [$block getDieArea]
+
+  # The notch blockages only keep the lane's own router out. The abstract must leave the notch open, so
+  # that the top can place and route there.
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box xMin] >= $notch_x && [$box yMin] >= $notch_y} {
+      odb::dbObstruction_destroy $obstruction
+      incr removed
+    }
+  }
+  puts "notch: $removed blockages removed"
+
+  set lef_file $view_dir/zdec_lane.lef
+  write_abstract_lef $lef_file
+
+  # NOTCH CHECK
+  # No rectangle on M1 to M6 in the written LEF, pin or obstruction, may reach into the notch. The rails
+  # and via stacks centred on the notch's south edge reach 25 nm past it at most, bloat included, and count as its edge.
+  set notch_left [expr {double($notch_x) / $dbu}]
+  set notch_bottom [expr {double($notch_y) / $dbu}]
+  set edge_band 0.025
+  set lane_layers {M1 M2 M3 M4 M5 M6}
+  set layer ""
+  set intruders 0
+  set deepest 0.0
+  set lef [open $lef_file]
+  while {[gets $lef line] >= 0} {
+    set words [string map {";" ""} [string trim $line]]
+    switch -- [lindex $words 0] {
+      LAYER {
+        set layer [lindex $words 1]
+      }
+      RECT {
+        lassign [lrange $words end-3 end] x1 y1 x2 y2
+        if {$layer ni $lane_layers} {
+          continue
+        }
+        set depth [expr {min($x2 - $notch_left, $y2 - $notch_bottom)}]
+        if {$depth > $deepest} {
+          set deepest $depth
+        }
+        if {$depth > $edge_band} {
+          puts "notch: $layer rectangle $x1 $y1 $x2 $y2 reaches [format %.3f $depth] um into the notch"
+          incr intruders
+        }
+      }
+    }
+  }
+  close $lef
+  if {$intruders > 0} {
+    file delete $lef_file
+    error "notch: $intruders rectangles of the abstract reach into the notch"
+  }
+  puts "notch: clear from ($notch_left, $notch_bottom), deepest edge shape [format %.3f $deepest] um"
+
+  # NOTCH CORNER
+  # The top reads the corner from here rather than from the rule, so both levels use the same snapped edge.
+  set corner_file [open $view_dir/zdec_lane.notch w]
+  puts $corner_file "$notch_left $notch_bottom"
+  close $corner_file
+  exit
+}
+
+# TIMING VIEW
+# One corner a session, so that the view takes no other corner's delays. The SDC skips its driving
+# cells once lane_views exists, so no arc carries the clock driver's delay.
+set corner_tag [dict get {slow SS fast FF} $view]
+foreach vt {RVT LVT} {
+  foreach group {INVBUF SIMPLE AO OA SEQ} {
+    read_liberty [lindex [glob $::env(KIT_LIB)/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib] 0]
+  }
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
+  read_liberty $::env(KIT_LIB)/$macro.lib
+}
+
+set lane_views 1
+set lane_mode func
+source $::env(LANE_SDC)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {$routed} {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+
+write_timing_model -library_name zdec_lane_$view -cell_name zdec_lane $view_dir/zdec_lane_$view.lib
