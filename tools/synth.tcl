@@ -29,7 +29,7 @@ set_register_policy keep
 set_keep_registers
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize -effort medium
+synthesize -effort medium -stages $out_dir/stages
 
 write_verilog $out_dir/synth.v
 report_cell_usage
