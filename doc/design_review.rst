@@ -28,30 +28,32 @@ named as it is selected with ``+test=NAME``.
      - With one copy of each FSE table, frame N+1 built its tables during its literal stage while frame N
        still decoded sequences, and block 2's tables overwrote block 1's before block 1 was decoded.
      - high
-     - A frame's first tables are built only after the previous frame's last state is read, later blocks'
-       tables in the sequence stage, and Repeat mode keeps the previous table.
+     - Every block's tables are built in the sequence stage, once the previous block's decode has ended and
+       the block's sequence job has arrived after its literals. Repeat mode keeps the previous table.
      - lane ``ref``, ``formats``
    * - 3
      - The eight-lane rate was budgeted without the dispatcher, which sends one frame at a time, or the frame
        ring, whose held sequence section stalls the next load and the dispatcher with it. The round came to
        about 3,570 cycles.
      - high
-     - The round is budgeted as dispatcher plus ring stall in the specification's cycle budget, with the
-       FSE builds hidden as in finding 2.
-     - top ``workload`` (``out_bytes_per_kcycle``)
+     - The round is budgeted in the specification's cycle budget from the measured lane rate and the
+       dispatcher's time per frame, including the ring stall. The FSE builds are not hidden (finding 2).
+     - lane ``workload`` (``page_cycles``), top ``workload`` (``out_bytes_per_kcycle``)
    * - 4
      - A truncated frame (one beat with ``tlast``) left the lane waiting. It either merged the next frame into
        its page, putting the order FIFO out of step, or gave no page and hung the collector.
      - high
      - A frame is the bytes up to ``in_last``. An early ``in_last`` and bytes after the last block are errors,
-       and every frame gives one page.
+       and every frame gives one page. Open for a raw last block over 4,080 bytes, which is issued before its
+       end is known (specification, Errors).
      - lane ``malformed``, top ``order``
    * - 5
      - A literal length beyond the block's literals took the next frame's literals, a short raw block
        returned old history bytes without an error, and offset 0 was accepted.
      - high
      - Literal-length overrun, output short of or past 4,096 bytes and offset 0 are errors, and each frame's
-       copy starts where its own literal stage put its literals.
+       copy starts where its own literal stage put its literals. The copy unit also turns an inconsistent
+       frame into an error page on its own, so every page is 256 beats.
      - lane ``malformed``
    * - 6
      - BIST started from the TAP on a lane holding frames took the macros in mid-decode, and pages built from
@@ -85,8 +87,8 @@ named as it is selected with ``+test=NAME``.
      - One link per lane along the spine needs 714 to 942 east-west wires against 641 raw tracks in the
        10 um channel.
      - high
-     - One shared input bus and one shared output bus, registered in every pocket, with per-lane valids and
-       readies.
+     - A shared 73-bit frame bus with one valid per lane and a ready, and a shared 130-bit page bus with a
+       valid and a ready, both registered in every pocket, with one grant line per lane.
      - top trial placement and global route of the spine
    * - 11
      - The sequence loop was budgeted as 2.1 ns over two cycles, but its register splits it into two
@@ -99,15 +101,16 @@ named as it is selected with ``+test=NAME``.
      - A scan pin pair for every lane chain needs about 18 mm of scan-only wire at the top against a 3%
        limit of roughly 7 to 13 mm.
      - medium
-     - Each upper lane chain joins the facing lower lane chain in their pocket through a lockup latch,
-       giving 32 lane chains and four top chains.
+     - Each upper lane chain joins the facing lower lane chain in their pocket, giving eight lane chains
+       per pocket and four top chains.
      - own scan wire-length check on the routed top
    * - 13
      - The literal ring stalled its writer only when full. A four-stream decode writes at four positions
        spread over the whole block, so the later streams overwrote literals of the previous frame that its
        copy had not read yet.
      - high
-     - The Huffman unit reserves the block's whole regenerated size before it writes a literal.
+     - The Huffman unit reserves the block's whole regenerated size, counted in words from the one that
+       holds ``lit_tail``, before it writes a literal.
      - lane ``ref``, ``workload``
    * - 14
      - A corrupt literal size could fill the literal ring with no copy to empty it, since only the same
@@ -120,8 +123,9 @@ named as it is selected with ``+test=NAME``.
      - A later page put its beats on the shared output bus ahead of an earlier page from a lane further
        east, and the collector, waiting for the earlier page, deadlocked.
      - high
-     - A lane's beats enter the output bus only after the collector has chosen it for the head of the order
-       FIFO. The protocol model shows the deadlock without the rule.
+     - A lane's beats enter the output bus only after the collector has granted it the page at the head of
+       the order FIFO, and the head stays in the FIFO until that page has passed. The protocol model shows
+       the deadlock without the rule.
      - top ``order``
    * - 16
      - ``trst_n`` released through a synchronizer on ``tck`` lost the first TMS values after the release,
@@ -143,3 +147,34 @@ named as it is selected with ``+test=NAME``.
      - The request synchronizer is not reset. A request already high after a reset is acknowledged without
        a run, and a new run needs the request seen low first.
      - top ``mbist_reset``
+
+Changes after the review
+------------------------
+
+The design as built departs from the reviewed plan in the ways below. Each is described in the
+specification. These changes have not yet had a review round of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - Change
+     - Reason
+     - Covered by
+   * - ``LANES`` is 6, with the rate target taken in proportion.
+     - The first lane synthesis gave more than twice the planned area, and six lanes come nearest the
+       requirements' instance estimate.
+     - top ``workload`` (``out_bytes_per_kcycle``)
+   * - The lane stage registers only reset and BIST. The links run between the spine stage and the lane's
+       own register slices in the same pocket.
+     - Both ends are already registers inside the pocket, so a staging register repeated them. Leaving it
+       out saves about 8,500 top cells.
+     - early sign-off on the top, flat timing across the hierarchy
+   * - A block's FSE tables are built after its literal stage, not during the literal decode.
+     - The sequence job leaves the Huffman unit only after the block's literals are written.
+     - lane ``workload`` (``page_cycles``)
+   * - A compressed block, or a raw block that is not the last, is limited to 4,080 bytes. A larger raw
+       last block streams through the frame ring.
+     - The ring writes whole words, so a resident block must leave the word that holds the tail. This opens
+       the weakness noted under finding 4.
+     - lane ``malformed`` and the ``bigblock`` cases

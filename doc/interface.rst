@@ -209,7 +209,7 @@ Ports of zdec
      - 36
      - ``clk``
      -
-     - 32 chains through the facing lane pairs and four through the top
+     - eight chains through each pocket's facing lane pair and four through the top
    * - ``scan_out``
      - out
      - 36
@@ -326,7 +326,9 @@ Page input (``s_axis``) and lane input link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A frame is exactly the bytes from its first beat up to its ``tlast`` beat. Frames of any length are
-  accepted, and one that is not a valid page frame returns an error page.
+  accepted, and one that is not a valid page frame returns an error page. The one exception is a frame
+  whose last block is a raw block over 4,080 bytes and that ends inside it or has bytes after it, which the
+  specification lists as an open weakness.
 - Every byte of a beat without ``tlast`` is taken, whatever ``tkeep`` holds.
 - On the ``tlast`` beat the bytes taken are byte 0 up to the highest set bit of ``tkeep``. A ``tlast`` beat with
   ``tkeep`` zero adds no byte.
@@ -374,8 +376,8 @@ and changes nothing.
    * - 0x004
      - CONFIG
      - RO
-     - 0x0001_0008
-     - ``[3:0]`` lane count ``LANES`` (8 here), ``[31:16]`` version 0x0001
+     - 0x0001_0006
+     - ``[3:0]`` lane count ``LANES`` (6 here), ``[31:16]`` version 0x0001
    * - 0x008
      - CONTROL
      - RW
@@ -385,8 +387,9 @@ and changes nothing.
      - STATUS
      - RO
      - 0x0000_0000
-     - ``[7:0]`` lane busy, set while the dispatcher holds a frame for the lane whose page has not yet left
-       the collector. ``[15:8]`` lane held for BIST.
+     - ``[7:0]`` lane busy, set while the lane has frames outstanding (sent, with the page not yet past the
+       collector) or a frame is being sent to it. ``[15:8]`` lane held for BIST. Bits of lanes at or above
+       ``LANES`` read 0.
    * - 0x010
      - FRAMES
      - RO
@@ -413,8 +416,9 @@ reset clears them. A counter read includes every event that happened at least th
 before the read's address handshake. Events while the AXI4-Lite reset is asserted are lost, and an event in
 the cycle in which it releases may or may not be counted.
 
-A disabled lane finishes the frames it holds and takes no new one. A choice already registered for it is
-dropped and the frame goes to the next free lane. With no lane enabled, frames wait.
+A disabled lane finishes the frames it holds and takes no new one. A frame not yet started goes to the next
+free lane, except one that starts in the first core cycle of the new mask, which can still go to the lane.
+With no lane enabled, frames wait.
 
 TAP
 ---
@@ -442,7 +446,8 @@ instruction selects BYPASS.
      - MBIST_CTRL
      - 9
      - the current request and mask
-     - ``[0]`` start, ``[8:1]`` lane mask (bit ``1+i`` for lane i)
+     - ``[0]`` start, ``[8:1]`` lane mask (bit ``1+i`` for lane i, kept but unused for lanes at or above
+       ``LANES``)
    * - 1001
      - MBIST_STATUS
      - 73
@@ -461,15 +466,18 @@ instruction selects BYPASS.
    * - MBIST_STATUS bits
      - Meaning
    * - ``[0]``
-     - acknowledge: the core has taken the request, by starting a session or by refusing one after a core
-       reset
+     - acknowledge: the start bit as the core clock sees it, after its synchronizer. It is 0 while the core
+       is in reset.
    * - ``[1+9i +: 2]``
      - state of lane i: 0 not requested, 1 waiting for idle, 2 running, 3 done
    * - ``[3+9i +: 7]``
      - fail bits of lane i, in the order of ``bist_fail``, kept until the lane's next run
 
-Bits of lanes at or above ``LANES`` read 0. Each status bit crosses into ``tck`` through its own two-stage
-synchronizer, so one capture can mix two core cycles. State 3 and the fail bits are stable once reached.
+Bits of lanes at or above ``LANES`` read 0. Each of the 73 status bits crosses into ``tck`` through its own
+two-stage synchronizer, so one capture can mix two core cycles. Status is therefore read twice and taken
+when both captures agree, or read again after the lanes show state 3, when it no longer changes. A lane
+that is running when the request falls, or when a TAP reset drops it, shows state 2 until its run ends and
+then state 0.
 
 A run goes as follows.
 
@@ -477,7 +485,8 @@ A run goes as follows.
    it has seen the request low since its last reset, a session begins and the mask is sampled.
 #. Each masked lane is held from dispatch, finishes the frames it holds, runs March C- on its seven macros
    (about 2,600 core cycles) and reports done.
-#. Read MBIST_STATUS until every masked lane shows state 3, and read its fail bits.
+#. Read MBIST_STATUS until every masked lane shows state 3, then read it once more and take the fail bits
+   from that capture.
 #. Load MBIST_CTRL with start clear. The session ends, the lanes restart their rings from empty and take
    frames again. A new run needs start written clear before it is written set again.
 
@@ -503,7 +512,9 @@ Where requests meet
      - Masked lanes show state 1 while they finish their frames, then 2 and 3. The other lanes go on, and the
        pages stay in order. If every enabled lane is masked, frames wait.
    * - BIST request while a frame is chosen for a masked lane but not started
-     - The frame is not started there and goes to the next free lane.
+     - A choice registered before the lane is held can still start the frame there. The lane's run then
+       waits until that frame's page has passed the collector. Otherwise the frame goes to the next free
+       lane.
    * - CONTROL disabling a lane that holds frames
      - Its frames finish and their pages return in order. It takes no new frame.
    * - write and read of one register in one cycle
@@ -526,7 +537,8 @@ Where requests meet
      - Decoding goes on. Counters restart from 0.
    * - TAP reset during a shift or alone
      - The TAP goes to Test-Logic-Reset with IDCODE selected, and the request and mask clear. A run already
-       going finishes, after which its lanes take frames again. Decoding goes on.
+       going finishes, with its lane in state 2 and held from dispatch until then, after which the lane takes
+       frames again. Decoding goes on.
    * - BIST request falling before done (lane)
      - The run completes without ``bist_done``. The lane takes frames once the run has ended.
    * - first access after the core reset

@@ -3,9 +3,9 @@ Ortona-ZDEC specification
 
 Ortona-ZDEC decompresses 4 KB storage pages. Each page is stored as one Zstandard frame with a content size
 of 4,096 bytes and no checksum. The top level takes frames on a 128-bit AXI4-Stream, hands each frame to a
-free decode lane over a 64-bit link, and returns the pages in arrival order on a 128-bit AXI4-Stream. Eight
+free decode lane over a 64-bit link, and returns the pages in arrival order on a 128-bit AXI4-Stream. Six
 identical lanes do the decoding. The block is built in ASAP7 at 800 MHz and is implemented hierarchically:
-the lane is hardened once and placed eight times.
+the lane is hardened once and placed six times.
 
 What is visible at the ports and registers is specified in the interface description.
 
@@ -22,9 +22,10 @@ for each block. The Huffman unit decodes the block's literals into the literal r
 decodes its sequences, and the copy unit merges literals and matches into the page history. When the frame
 ends the copy unit drains the 4,096-byte page as 256 beats of 128 bits.
 
-The collector takes the lane number at the head of the order FIFO and chooses that lane. Only then may the
+The collector reads the lane number at the head of the order FIFO and grants that lane. Only then may the
 lane's beats enter the shared 128-bit output bus. The collector forwards the 256 beats to ``m_axis`` with
-``tlast`` on the last beat and the error flag in ``tuser``, then chooses the lane of the next entry.
+``tlast`` on the last beat and the error flag in ``tuser``, then pops the entry and grants the lane of the next
+one.
 
 Levels and names
 ----------------
@@ -43,8 +44,9 @@ Levels and names
      - dispatcher, order FIFO, collector, spine stages, lane stages, AXI4-Lite registers, TAP, BIST
        sequencer, reset synchronizers, ``LANES`` instances of ``zdec_lane``
 
-The sign-off names equal the RTL tops. ``LANES`` is the only size parameter (8 planned, 6 allowed once trial
-synthesis gives the area, with the throughput in proportion). Every lane table and SRAM is at full size.
+The sign-off names equal the RTL tops. ``LANES`` is the only size parameter and is set to 6. The
+requirements plan 8 and accept 6 once trial synthesis gives the area, with the throughput in proportion,
+and the trial's area is given under Sizes. Every lane table and SRAM is at full size.
 
 .. list-table::
    :header-rows: 1
@@ -63,10 +65,10 @@ synthesis gives the area, with the throughput in proportion). Every lane table a
      - chooses the head lane, forwards its page, counts page events
    * - spine
      - ``zdec_spine_stage``
-     - one per pocket: input bus slice and routing, output bus merge and slice, admission of the chosen lane
+     - one per pocket: frame bus slice and routing, page bus merge and slice, admission of the granted lane
    * - lane stage
      - ``zdec_lane_stage``
-     - one per lane, in its notch: reset and BIST staging registers, lockup latches on the scan chains
+     - one per lane, in its notch: reset and BIST staging registers
    * - registers
      - ``zdec_regs``, ``zdec_event_count``
      - AXI4-Lite slave on ``axil_clk``, event counts from the core clock
@@ -76,6 +78,12 @@ synthesis gives the area, with the throughput in proportion). Every lane table a
    * - BIST sequencer
      - ``zdec_mbist``
      - request synchronizer, session, lane starts and holds, status
+
+A lane's frame and page links have no staging register of their own. They run between the spine stage's
+bus registers and the lane's own input and output register slices, all in the same pocket, so every
+crossing of the lane edge is still register to register inside the pocket. This is a change to the plan,
+which staged the links in the lane stage too. Those registers would have repeated the lane's slices and
+cost about 8,500 top cells.
 
 Clocks, resets and modes
 ------------------------
@@ -154,14 +162,17 @@ Every ready and valid of a port is low while the logic behind it is in reset.
 - A TAP reset alone puts the TAP in Test-Logic-Reset and drops the BIST request. A BIST run already going
   finishes, and the lane then returns to service.
 
-The core reset reaches the top's logic from the synchronizer and reaches each lane two registers later,
-through the lane stage register in the notch and the lane's own input register (``rst_n_q``). Counting rising
-edges of ``clk`` from the assertion, the top clears at edge 1 and a lane clears at edge 3. If ``rst_n`` is low
-at ``L`` rising edges, the synchronizer holds the top in reset up to edge ``L + 2``. The protocol model below
-shows that the top must not run again before every lane has cleared, so ``L + 2 >= 3``. Every control
-register, skid buffer and handshake behind the reset clears in one edge, and the lanes' clock gates open
-while ``rst_n_q`` is low. We require more than the one edge this gives, so that up to two more registers can
-be added to the lane's reset path at placement without changing the rule.
+The core reset reaches the top's logic from the synchronizer and reaches each lane through two registers,
+the lane stage register in the notch and the lane's own input register (``rst_n_q``). Counting rising edges
+of ``clk`` from the assertion, the top clears at edge 1 and a lane at edge 3. If ``rst_n`` is low at ``L``
+rising edges, the synchronizer holds the top in reset up to edge ``L + 2``. The protocol model below shows
+that the top must not run again before every lane has cleared. With ``k`` registers between the
+synchronizer and the lane's logic a lane clears at edge ``k + 1``, so ``L + 2 >= k + 1``, which is
+``L >= k - 1``. Every control register, skid buffer and handshake behind the reset clears in one edge, and
+the lanes' clock gates open while ``rst_n_q`` is low. We leave room for two more registers on the lane's
+reset path at placement, so ``k`` is at most 4 and ``L`` at least 3. Because the pin is asynchronous, a
+pulse that begins or ends on an edge can meet one edge fewer than its length in cycles, so the minimum
+length is ``L + 1``, which is 4 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -171,8 +182,7 @@ be added to the lane's reset path at placement without changing the rule.
      - Derivation
    * - ``rst_n``
      - 4 ``clk`` cycles, ``clk`` running
-     - ``L >= k - 1`` for ``k`` registers between the synchronizer and the lane's logic, with ``k`` at 2 now
-       and at most 4
+     - ``L >= k - 1`` edges with ``k`` at 2 now and at most 4, and one cycle more for an asynchronous edge
    * - ``axil_rst_n``
      - 4 ``axil_clk`` cycles, clocks running
      - the registers and the core-side event counts clear in one edge, and the core reset's rule is kept so
@@ -185,8 +195,8 @@ be added to the lane's reset path at placement without changing the rule.
      - 2 ``clk`` cycles
      - one edge into ``rst_n_q`` and one for the units
 
-The lanes leave reset two cycles after the top. This is harmless: a frame sent to a lane still in reset
-waits in the spine stage because the lane holds ``in_ready`` low, and a choice sent to such a lane waits in
+The lanes leave reset two cycles after the top. This is harmless, because a frame sent to a lane still in
+reset waits in the spine stage while the lane holds ``in_ready`` low, and a grant for such a lane is held in
 its spine stage.
 
 Ordering protocol
@@ -203,8 +213,9 @@ Dispatcher
   yet passed the collector. A lane is free when its count is below 2, it is enabled in CONTROL
   and it is not held for BIST. The lane's ``in_ready`` is never used to choose a lane.
 - The choice is registered (select). The frame starts in a later cycle (commit), once the previous frame's
-  last beat has gone out. The count, the order FIFO and the round-robin pointer are written at the commit,
-  and the choice's eligibility and the FIFO's full flag are checked again there.
+  last beat has gone out. The count, the order FIFO and the round-robin pointer are written at the commit.
+  The choice is made again in every cycle without a commit, so a lane that is disabled or held drops out of
+  it one cycle later. A choice registered just before that can still start its frame on the lane.
 - No select is made in a commit cycle. The choice register drops for one cycle after each frame start, so
   every choice reads a table that includes the previous start. This costs a cycle only between frames of one
   64-bit beat.
@@ -217,15 +228,18 @@ Dispatcher
 Collector and spine
 ~~~~~~~~~~~~~~~~~~~
 
-- The collector pops the head of the order FIFO and sends a choice for that lane west along the spine, one
-  register per pocket. The lane's spine stage holds the choice and admits that lane's beats onto the output
-  bus until it passes the beat with ``out_last``, then drops the choice itself.
-- The collector makes the next choice only after the 256th beat of the current page has passed it, so at
-  most one choice is in flight and only the chosen lane is ever on the bus. A lane that is not chosen keeps
-  its beats in its own output buffer.
+- The spine carries a 73-bit frame bus (64 data bits, 8 keep bits and last) with one valid per lane and a
+  shared ready, a 130-bit page bus (128 data bits, error and last) with one valid and one ready, and one
+  grant line per lane. Both buses are registered in every pocket and the grants once per pocket.
+- The collector grants the lane at the head of the order FIFO with a one-cycle pulse, one per page, sent
+  west along the spine. The lane's spine stage holds the grant and admits that lane's beats onto the page bus
+  until it passes the beat with ``out_last``, then clears it.
+- The head entry stays in the order FIFO until its page's 256th beat has passed the collector. It is popped
+  then, and the collector grants the next head only after that, so at most one grant is in flight and only
+  the granted lane is ever on the bus. A lane that is not granted keeps its beats in its own output slice.
 - The collector ends a page by its beat count and checks the lane's ``out_last`` against it.
-- A level copied along the spine would not do as the choice: a stale copy would admit the same lane's next
-  page after the current one.
+- A level copied along the spine would not do as the grant, because a stale copy would admit the same lane's
+  next page after the current one.
 
 Lanes and resets
 ~~~~~~~~~~~~~~~~
@@ -243,10 +257,12 @@ BIST against traffic
 - While a BIST session lasts, a lane masked in MBIST_CTRL is held and the dispatcher chooses it no more,
   whatever CONTROL holds.
 - The sequencer raises a lane's ``bist_start`` only when the dispatcher's count for it is zero and no frame is
-  being sent to it. A choice already registered for the lane cannot start, because the commit checks the
-  hold again.
+  being sent to it and no choice for it is registered. A choice registered as the hold rises can still
+  start its frame there, and the lane's BIST then waits for that frame's page.
 - The lane starts its run once it is idle and takes no new frame until ``bist_start`` falls. When the
   request is dropped the lane restarts its rings from empty and returns to service.
+- A lane that is running when the session ends, by the request falling or by a TAP reset, keeps its
+  ``bist_start`` and stays held until it reports done.
 
 Protocol models
 ---------------
@@ -349,9 +365,10 @@ Decisions in the models
   always enabled would otherwise hide every deadlock it can end.
 - Two pocket stages of depth two, one lane each, and the choice reaches its stage in one step.
 - BIST runs on lane 0 only. The TAP drops the request after done, or after an acknowledge without a run.
-- The pipeline model keeps a registered choice from starting on a held lane by having the BIST gate read the
-  choice. The dispatcher does it instead by checking the hold again at the commit, which the model does not
-  contain, so the two forms are argued equal here rather than checked.
+- The BIST gate reads the registered choice, in the model as in the RTL, so a choice registered as the
+  hold rises still starts and the lane's BIST waits for that frame. The model keeps a choice until it
+  commits, while the RTL makes it again in every cycle without a commit. That only changes which free lane
+  is chosen.
 
 The models leave out page data and the lanes' units, more than one reset or BIST request a run, the ``tck``
 crossing (the request is a level seen at once), the spine's latency for beats and choices, and the input bus
@@ -438,42 +455,82 @@ never writes a word at or beyond the tail, which stalls the input link when the 
 Huffman and sequence read the ring by word address with fixed priority (sequence, Huffman, parse), and the
 writer goes first when it has a full word.
 
+Because the word that holds the tail cannot be written again, a block that must be resident at once fits
+only if it is at most one word shorter than the ring, 4,080 bytes. Parse issues a compressed block only once
+the whole block is in the ring, so its literal and sequence sections are resident when their units start. A
+compressed block, or a raw block that is not the frame's last, over 4,080 bytes is an error (too large for
+the ring). A raw last block of up to 4,096 bytes is issued before its end has arrived and streams through
+the ring while the Huffman unit copies it, because the Huffman unit's hold advances with the copy.
+
 Job chain
 ~~~~~~~~~
 
 The units pass descriptors over valid/ready channels whose payload holds until the transfer.
 
 - Parse checks the frame header, reads block headers and section headers, skips table descriptions and
-  bitstreams, and issues one literal job for each block. Every frame gives exactly one job marked as the last
-  block. An error becomes a job of kind ``LIT_ERROR``, after which parse drops the frame up to its end.
+  bitstreams, and issues one literal job for each block. A block is issued once its bytes are known to lie
+  inside the frame, and a last block once the frame ends exactly with it. Every frame gives exactly one job
+  marked as the last block. An error becomes a job of kind ``LIT_ERROR``, after which parse drops the frame
+  up to its end.
 - Huffman takes the jobs in order, decodes the literals and passes one sequence job per literal job once the
   block's literals are all written.
 - Sequence builds the three FSE tables, decodes the sequences and issues copy commands: a block command, one
   command per sequence, a final command with the block's remaining literals, and a frame-end command with the
-  error flag and the end of the frame's literals.
+  error flag and the end of the frame's literals. A raw or RLE block always gives a block command and one
+  sequence command, even with no literals.
 - An error in a later unit ends the frame there. The unit passes the error down and takes the frame's
-  remaining jobs without stalling, so each frame still gives exactly one frame-end command.
+  remaining jobs without stalling, so each frame still gives exactly one frame-end command. A sequence job
+  with the error flag gives no block or sequence command, only the frame end on the frame's last job.
+
+The sequence job reaches the sequence unit only after the block's literals are written, so a block's FSE
+tables are built after its literal stage. The plan had the builds overlap the literal decode. They do not,
+and the cycle budget counts them in the sequence stage.
 
 Literal ring
 ~~~~~~~~~~~~
 
-Before decoding a block the Huffman unit reserves literal-ring space for the whole regenerated size. Free
-space is counted against ``lit_tail``, the copy unit's read position, which is a register and never moves
-back. A block's literals are placed contiguously from the next free position, and each frame's copy starts
-at the literal position its own literal stage recorded, so an error in one frame cannot shift the next.
-A frame's literals are freed only by its own copy, which starts after its literal stage, so a frame with
-more literals than the ring holds would hang the lane. Parse therefore ends a frame in error before its
-literal sizes (regenerated Huffman sizes plus raw and RLE block sizes) pass 4,096 bytes.
+The Huffman unit places each block's literals contiguously from the current literal end, and each frame's
+literals start on a 16-byte boundary, so that a frame of 4,096 literals fits the ring. Before decoding a
+block it reserves the block's whole regenerated size. Space is counted from ``lit_tail``, the copy unit's read
+position, which is a register. A block is reserved only when the words from the one holding ``lit_tail`` (or
+from the block's first word, if every literal has been consumed) to the block's last word number at most
+256. Counting from the tail's word matters because the block's last word may alias it.
+
+Huffman and treeless sections wait until the whole section is below ``avail_pos``, because their streams are
+read backwards. Raw sections stream in as their bytes arrive. The Huffman unit holds the frame ring
+(``hold_valid``) for raw, Huffman and treeless jobs only. It does not hold it for RLE jobs, ``LIT_ERROR`` jobs and
+jobs passed on after an error.
+
+Each sequence job carries the block's ``lit_start`` and ``lit_count``. A block that failed reports the
+regenerated size it reserved. A job passed on after an error reports 0, with ``lit_start`` at the current
+literal end. Each frame's copy starts at the literal position its own literal stage recorded, so an error
+in one frame cannot shift the next. A frame's literals are freed only by its own copy, which starts after
+its literal stage, so a frame with more literals than the ring holds would hang the lane. Parse therefore
+ends a frame in error before its literal sizes (regenerated Huffman sizes plus raw and RLE block sizes) pass
+4,096 bytes.
+
+The Huffman unit also treats these cases as errors:
+
+- a stream that is not consumed exactly, with bits left after its last literal or too few for it (stricter
+  than the zstd library)
+- an FSE-coded weight table whose description names more than 12 symbols (weights 0 to 11)
+- four streams with fewer than six literals
 
 Copy
 ~~~~
 
 The copy unit builds the page in the history SRAM with a 16-byte rotator. Both SRAM outputs are registered
 before the rotator and the merged word is registered before the history write, so the rotator has a full
-cycle. Every word not yet written to the history is held in registers, and a match source comes from them
-whenever its word address matches. For offsets under 16 the pattern is doubled (1, 2, 4, 8, 16 and 3, 6, 12,
-15 bytes) so that each pass adds at least 15 bytes. At the frame end the page drains as 256 beats, and page
-N drains before page N+1 starts its copy.
+cycle. Every word not yet written to the history is held in registers, and a match source within two words
+of the destination word comes from them. For offsets under 16 the copy distance doubles after each pass of
+exactly one distance (1, 2, 4, 8, 16 and 3, 6, 12, 24 bytes), so that every later pass adds at least 15
+bytes. At the frame end the page drains as 256 beats, and page N drains before page N+1 starts its copy.
+
+``lit_tail`` follows the copy's literal reads. It jumps to the command's ``lit_pos`` at each block command, and
+at the frame end to the end of the frame's literals. The copy unit also checks the commands against the
+page on its own: a command that runs past 4,096 bytes, an offset of 0 or beyond the bytes produced, or a
+frame that ends short of 4,096 bytes turns the page into an error page. The sequence unit finds these
+first, so this check only guarantees that every page is 256 beats.
 
 BIST engine
 ~~~~~~~~~~~
@@ -513,7 +570,7 @@ the lane is decoded normally. The labels are those of the bench's error cases.
      - reserved descriptor bit, reserved block type, invalid literal section header, reserved modes bit
      - ``descriptor_reserved``, ``block_type_reserved``, ``literals_header``, ``sequence_modes_reserved``
    * - parse
-     - block larger than 4,096 bytes or the ring
+     - block larger than 4,096 bytes, or too large for the ring (see Frame ring)
      - ``block_size``
    * - parse
      - literal section or sequence header running past its block
@@ -531,8 +588,11 @@ the lane is decoded normally. The labels are those of the bench's error cases.
      - bitstream overrun or underrun, stream sizes that do not match
      - ``huffman_stream``, ``huffman_jump_table``
    * - Huffman
-     - bad weights, tree deeper than 11 bits
+     - bad weights, a weight table naming more than 12 symbols, tree deeper than 11 bits
      - ``huffman_weights``, ``huffman_too_deep``
+   * - Huffman
+     - four streams with fewer than six literals
+     - ``literals_header``
    * - Huffman
      - treeless literals with no table since the frame began
      - ``treeless_no_table``
@@ -540,7 +600,9 @@ the lane is decoded normally. The labels are those of the bench's error cases.
      - Repeat mode with no table since the frame began, bad table description
      - ``repeat_no_table``, ``sequence_table``
    * - sequence
-     - code out of range, bitstream overrun or not fully consumed
+     - an RLE symbol above 35, 31 or 52 (literal length, offset, match length), a decoded literal-length code
+       above 30, match-length code above 47 or offset code above 12 (none fits a page), bitstream overrun or
+       not fully consumed
      - ``sequence_code_range``, ``sequence_stream``
    * - sequence
      - literal length beyond the block's literals
@@ -552,63 +614,102 @@ the lane is decoded normally. The labels are those of the bench's error cases.
      - output past 4,096 bytes, or a last block ending short of it
      - ``output_overrun``, ``output_short``
 
+Open weakness
+~~~~~~~~~~~~~
+
+A raw last block over 4,080 bytes cannot be resident at once, so parse issues it before its end is known
+and then only drops the rest of the frame. A frame cut short inside such a block, or bytes after it, is
+therefore not detected, and the page is not flagged as an error. A block cut short is completed from
+whatever bytes follow it in the ring, so its page can wait for the next frame sent to that lane. Detecting
+these cases would need the page held back until the frame end is seen, or a larger frame ring.
+
 Cycle budget
 ------------
 
 The reference page has 2,000 literals in four Huffman streams and 400 sequences, about 2.8 KB compressed, of
-which about 1.4 KB is the literal section and 1.4 KB the sequence section. Lane occupancy, estimated:
+which about 1.4 KB is the literal section and 1.4 KB the sequence section. The table gives the plan's
+estimate for each step beside the figure measured in simulation.
 
 .. list-table::
    :header-rows: 1
 
    * - Step
-     - Cycles
+     - Plan
+     - Measured
      - Overlaps
    * - frame load at 8 bytes a cycle
      - 350
+     - not measured alone
      - previous frame's sequence stage
    * - headers and Huffman weights
      - 150
+     - about 242
      -
    * - Huffman table fill, 256 words
      - 260
+     - about 350
      -
-   * - four-stream literal decode, one literal a cycle
+   * - four-stream literal decode
      - 2,040
-     - FSE table builds, once the previous frame has read its last state
-   * - sequence decode, two cycles each
+     - 0.96 to 0.99 literals a cycle
+     - previous frame's sequence stage
+   * - raw and RLE literals
+     -
+     - 1 byte a cycle
+     -
+   * - FSE table builds
+     - hidden in the literal decode
+     - 581 to about 5,200, below
+     - next frame's literal stage
+   * - sequence decode
      - 800
+     - 2.00 cycles a sequence
      - copy of the same frame
    * - copy and merge
      - 1,000 to 1,200
+     - 1,105 to 1,174
      - sequence decode
    * - page drain, 256 beats
      - 256
+     - 256
      - next frame's literal stage
 
-A lane fed at full rate is bound by its literal stage: 150 + 260 + 2,040 = 2,450 cycles a page. The lane bench
-measures this steady state and prints ``FIGURE page_cycles N``, which must not exceed 3,500.
+The FSE build time depends on the accuracy logs of the three tables, given here for literal length, offset
+and match length.
 
-Eight lanes are bound by the dispatcher and the frame ring instead. The dispatcher sends one frame at a time
-at 8 bytes a cycle, 350 cycles for a reference frame. A lane's ring keeps frame N's sequence section until
-N's sequence decode ends, because the bitstream is read backwards and its first bytes are read last. That
-point is about 175 cycles (the literal section arriving) plus 2,450 (the literal stage) plus 1,150 (the
-sequence stage paced by the copy), 3,775 cycles after N's load began. Frame N+1 needs 2.8 KB of ring beside
-N's 1.4 KB, so its last 104 bytes (13 cycles) wait for that point, and the dispatcher waits with them.
+.. list-table::
+   :header-rows: 1
 
-Let ``R`` be the round, the time between two frame starts on one lane, and ``T`` the time the dispatcher
-spends on one frame. Every lane is in the same position, so ``R = 8 T`` and ``T = max(350, 3,788 - R)``. This
-gives ``T = 3,788 / 9``, about 421 cycles, and ``R`` about 3,370 cycles. Over the copy estimate of 1,000 to
-1,200 cycles ``R`` runs from about 3,230 to 3,410, which is 2.5% to 7.6% inside the 3,500-cycle target. The
-margin is small, and the sequence stage's length decides it.
+   * - Tables
+     - Build cycles
+   * - predefined
+     - 581
+   * - 6/6/6
+     - 685 to 710
+   * - 7/6/8
+     - 1,448
+   * - 8/7/7
+     - 1,624
+   * - 9/5/6
+     - 2,599
+   * - 9/8/9
+     - about 5,200
 
-The target is 8 x 4,096 bytes in 3,500 cycles, which is 9,362 output bytes per 1,000 core cycles (about
-7.5 GB/s at 800 MHz). The top bench measures it on a sustained stream of reference pages and prints
-``FIGURE out_bytes_per_kcycle N``, which must be at least 9,362. At ``R`` of 3,370 the figure is about 9,720.
-Only the top bench sees the dispatcher and the ring stall. Literal-heavy pages (about 3.7 KB and 3,700
-literals) spend about 4,200 cycles in the literal stage and do not meet this rate. They serve the power
-activity, which the requirements set on them. One page alone takes about 4,300 cycles from first beat to
-last.
+The lane bench measures a lane fed at full rate with reference pages at 3,117 cycles a page in steady state
+and prints ``FIGURE page_cycles N``, which must not exceed 3,500. The plan's estimate of 2,450 cycles, bound
+by the literal stage, no longer holds, because the weights and the table fill are slower than planned and
+the FSE builds no longer overlap the literal decode.
+
+With six lanes the requirements' rate is taken in proportion: 6/8 of 9,362 output bytes per 1,000 core
+cycles, which is 7,022 (6 x 4,096 bytes in 3,500 cycles, about 5.6 GB/s at 800 MHz). Six lanes at 3,117
+cycles a page give at most 7,884. The dispatcher sends one frame at a time, 350 cycles for a reference frame
+plus any wait on a lane's full frame ring, so the lanes set the rate while the dispatcher spends under
+3,117 / 6, about 520 cycles, on each frame. The top bench measures the rate on a sustained stream of
+reference pages and prints ``FIGURE out_bytes_per_kcycle N``, which must be at least 7,022. Only the top bench
+sees the dispatcher and the ring stall together.
+
+Literal-heavy pages (about 3.7 KB and 3,700 literals) need over 3,700 cycles for the literal decode alone
+and do not meet this rate. They serve the power activity, which the requirements set on them.
 
 Timing-critical loops
 ~~~~~~~~~~~~~~~~~~~~~
@@ -628,14 +729,15 @@ Test logic
 
 - Full scan. Every flop but the TAP's is a scan flop. ASAP7's scan flop has only QN, so chains invert.
 - Eight chains per lane and four at the top, each level balanced within 10 flops and stitched by placement
-  after global placement. Chain k of an upper lane and chain k of the lower lane facing it are joined in
-  their pocket through a lockup latch: 32 lane chains and 4 top chains, in on the north edge and out on the
-  south.
-- Lockup latches (DLLx1) where a chain changes clock (``clk`` to ``axil_clk``) and at every lane scan output.
+  after global placement. The lane's chains hold 1,405 to 1,406 flops each at placement. Chain k of an upper
+  lane and chain k of the lower lane facing it are joined in their pocket, which gives 24 lane chains with
+  six lanes and 4 top chains, in on the north edge and out on the south.
+- Lockup latches (DLLx1) where a chain changes clock (``clk`` to ``axil_clk``) and at every lane scan output,
+  inside the lane.
 - Clock gating with ICGx cells and SE on ``scan_en``: coarse gates per unit behind ``clock_gate``, fine gates
   from synthesis.
 - Memory BIST runs on lanes that the TAP masks in MBIST_CTRL, as described under the ordering protocol. The
-  BIST map lists the 56 macros by lane and fail bit. The gate-level BIST simulation uses the project's SRAM
+  BIST map lists the 42 macros by lane and fail bit. The gate-level BIST simulation uses the project's SRAM
   models, because the kit's models OR their writes, and one run has a stuck bit that must fail.
 
 BIST control from the TAP
@@ -648,21 +750,37 @@ A request that is already high when a core reset ends is therefore acknowledged 
 needs the request seen low first. The session ends when the request falls. A lane already running keeps its
 start until it reports done, so a TAP reset lets the run finish. A core reset aborts every run and clears done.
 
+The lane mask crosses from ``tck`` into ``clk`` without a synchronizer, as a quasi-static signal. It is sampled
+only when a session begins, at least two core edges after the TAP update that raised the request, and a
+later change is not sampled until the request has been low. Its path is constrained to a maximum delay of
+one core period, so a mask written together with the request has settled when it is sampled. The status
+goes back to ``tck`` through one synchronizer per bit (see the interface description for how it is read).
+
 Floorplan and clocking
 ----------------------
 
 Sizes
 ~~~~~
 
-The lane has 24,000 instances, about 3,600 um2 (estimate), and 7,374 um2 of macros: four 256x128 of
-16.72 x 84 um, two 256x64 of 16.72 x 42 um and one 256x32 of 8.36 x 42 um. At 53% utilization over the L the
-core is (3,600 + 7,374) / 0.53, about 20,700 um2. An L whose notch is a third of its width and depth covers
-8/9 of its bounding box, so the box is about 153 x 153 um and the notch 51 x 51 um.
+The macros of a lane take 7,374 um2: four 256x128 of 16.72 x 84 um, two 256x64 of 16.72 x 42 um and one
+256x32 of 8.36 x 42 um. The plan put the lane's logic at 24,000 instances. The first complete lane
+synthesis gave about 55,500 cells with 11,243 registers and 14,991 um2 in all, macros included, and
+placement gives about 62,000 instances. At the 53% utilization target over the L, 14,991 um2 needs an L of
+about 28,300 um2. An L whose notch is a third of its width and depth covers 8/9 of its bounding box, so the
+synthesized lane alone would fit a box of about 178 um. Placement adds scan flops, buffers and tap cells, and
+we set the box at 192.78 um square with a 64.26 um notch. The side is a multiple of 0.81 um, so that the
+notch corner lies on the site and row grid. Utilization over the L is 50.6% at placement.
 
-The top is two rows of four lanes with 10 um plain channels between lanes. Four boxes of 153 um and three
-channels give 642 um, and two rows with the 10 um spine channel give 316 um, so with the edge rings the die
-is about 660 x 335 um (0.22 mm2, estimate). The outline joins the limits at RTL freeze, from the trial area.
-The top's 15,000 instances (about 2,250 um2) go into four pockets of 51 x 112 um, about 10% of their area.
+The top with its lanes as black boxes synthesizes to 10,037 cells, against the planned 15,000. It is two
+rows of three lanes with 10 um plain channels between lanes, the upper row mirrored. Three boxes of 192.78
+um and two channels give 598.3 um, and two rows with the 10 um spine channel give 395.6 um, so with a
+margin of about 11 um on every side the die is about 620 x 417 um (0.26 mm2). Each of the three pockets is
+about 64 x 139 um. These top figures are estimates until the top is placed.
+
+The requirements estimate the block at about 207,000 instances and 56 macros as placed. From the trial,
+six lanes of about 62,000 placed instances and the top come to about 382,000 instances and 42 macros. These
+are the trial's figures, with no logic added or removed to approach the estimate. Eight lanes would be
+further off, which is why ``LANES`` is 6.
 
 Lane floorplan
 ~~~~~~~~~~~~~~
@@ -682,13 +800,12 @@ Top floorplan
 ~~~~~~~~~~~~~
 
 - The upper row is mirrored (MX), so the notches face each other across a 10 um spine channel. Each facing
-  pair of notches forms a pocket of about 51 x 112 um that holds both lane stages, the spine stage and the
-  spine repeaters.
+  pair of notches forms a pocket that holds both lane stages, the spine stage and the spine repeaters.
 - The dispatcher sits in the west pocket and the collector in the east pocket. The registers, TAP, BIST
-  sequencer and reset synchronizers sit in a middle pocket near the south pins, reached through the channel
-  between lanes 1 and 2.
+  sequencer and reset synchronizers sit in the middle pocket near the south pins, reached through the channel
+  between the second and third lane columns.
 - M7 runs vertically, so east-west top wiring uses the spine on M2 to M6. The spine carries about 300 wires
-  between pockets (input bus with lane valids, output bus, choices, BIST, reset and scan) against 641 raw
+  between pockets (frame bus with lane valids, page bus, grants, BIST, reset and scan) against 641 raw
   tracks in the 10 um channel. Separate links for every lane would need up to 940 and do not fit.
 - Pins: stream input on the west edge, stream output on the east, AXI4-Lite and TAP on the south, ``clk``
   and ``rst_n`` at the south centre, scan inputs on the north and scan outputs on the south.
@@ -710,19 +827,24 @@ Power
   supply. The lane's power pins are its M6 straps, on which the top's M7 straps land.
 - Bumps at 50 um pitch feed an M9 and M8 mesh, and sign-off gets the bump positions as sources.
 - Workload power: the SRAMs at 3 mW per 256x128, 2 mW per 256x64 and 1.5 mW per 256x32 give 17.5 mW a lane
-  and 140 mW in all. With the logic the total is about 275 mW, 1.3 W/mm2 (estimate).
+  and 105 mW for six lanes. The logic's share comes from the workload activity on the placed design. The
+  plan's estimate of 275 mW in all assumed the planned instance count and no longer applies.
 - Static drop scales with current, so 3% at 1.25 times the workload power is 2.4% at the workload power. The
   levels' drops add, so it is shared as 0.8% in the lane and 1.6% at the top.
 
 Port budgets
 ------------
 
-Every lane port is a register-to-register crossing between the lane and its spine stage in the pocket. The
-top's side of each crossing gets 60% of the cycle and the lane keeps 500 ps for its first and last logic
-level, so the lane's inputs have 750 ps input delay and its outputs 750 ps output delay against the 1.25 ns
-clock in ``func``, ``capture`` and ``bist``. In ``shift`` the same shares of the 10 ns cycle apply. The top must
-therefore start or end every such path at one of its own registers. A path through top logic from one lane's
-output pin to another lane's input pin gets only the 250 ps left between the two lanes' shares.
+Every lane port is a register-to-register crossing between the lane and a register of the top in the same
+pocket (the spine stage for the links, the lane stage for reset and BIST). The top's side of each crossing
+gets 60% of the cycle and the lane keeps 500 ps for its first and last logic level, so the lane's inputs
+have 750 ps input delay and its outputs 750 ps output delay against the 1.25 ns clock in ``func``,
+``capture`` and ``bist``. In ``shift`` the same shares of the 10 ns cycle apply. The top must therefore start
+or end every such path at one of its own registers. A path through top logic from one lane's output pin to
+another lane's input pin gets only the 250 ps left between the two lanes' shares.
+
+The lane's scan outputs leave through lockup latches that open on the falling edge of ``clk``, so their
+output delay counts from that edge and is 60% of the half cycle (3 ns in ``shift``).
 
 .. list-table::
    :header-rows: 1
@@ -793,7 +915,7 @@ three resets at their minimum length.
    * - Top run
      - What it checks
    * - ``workload``
-     - sustained reference pages on eight lanes, printing ``FIGURE out_bytes_per_kcycle``, then literal-heavy
+     - sustained reference pages on every lane, printing ``FIGURE out_bytes_per_kcycle``, then literal-heavy
        pages for the power activity
    * - ``order``
      - slow and fast pages on a west and an east lane with error pages and back-pressure, so that a later page

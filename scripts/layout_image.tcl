@@ -10,4 +10,9 @@ foreach lef [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64
   }
 }
 read_def $::env(DEF_FILE)
-save_image -resolution 0.25 $::env(IMAGE_FILE)
+
+# Supply straps hide the cells, so the picture leaves them and the wiring out.
+save_image -resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.25}] \
+  -display_option {{Nets/Power} false} \
+  -display_option {{Nets/Ground} false} \
+  $::env(IMAGE_FILE)

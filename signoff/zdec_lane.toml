@@ -35,11 +35,26 @@ name = "bist"
 sdc = ["constraints/zdec_lane/bist.sdc"]
 
 # Lane port budgets: each side of the lane edge keeps 60% of the cycle; the scan outputs leave from lockup
-# latches on the falling edge and keep 60% of the half cycle.
+# latches on the falling edge and keep 60% of the half cycle. In shift the same shares of the 10 ns cycle apply.
 [[timing.port]]
 name = "scan_out*"
 modes = ["func", "capture", "bist"]
 output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
