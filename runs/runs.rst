@@ -1,0 +1,52 @@
+Runs
+====
+
+Every run below used the RTL and scripts of the commit named. Timing is at the slow corner (SS, 0.63 V,
+100 C) with 30 ps setup uncertainty and 5% derates, ideal clocks and placement parasitics unless the column
+says otherwise. Figures on the SRAM macros rest on their typical-only view and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - L1
+     - ad87b9b
+     - lane
+     - synthesis
+     - -273 (estimate)
+     - -185,627 (estimate)
+     - not run
+     - n/a
+     - n/a
+     - 55,477 cells, 14,991 um2 with macros
+   * - L2
+     - df2aa2e
+     - lane
+     - detailed placement, with scan
+     - -147.7
+     - -1,877
+     - +16.0
+     - 0.0997 (global placement)
+     - not run
+     - 64,223 instances, 50.6% of the L
+   * - T1
+     - f2f16b0
+     - top
+     - synthesis, lanes as black boxes, eight lanes
+     - -35 (ideal wires)
+     - -2,085 (ideal wires)
+     - not run
+     - n/a
+     - n/a
+     - 10,037 cells, 1,534 um2
+
+Records: ``trial_netlist.rst`` (L1, L2, T1 and the choice of ``LANES``).
