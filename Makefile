@@ -7,7 +7,7 @@ TOP_RTL := $(call design_files,designs/zdec.json)
 LANE_SDC := $(wildcard constraints/zdec_lane/*.sdc)
 TOP_SDC := $(wildcard constraints/zdec/*.sdc)
 
-.PHONY: all cases model lane-synth lane-place top-synth check-floorplan bench ci clean
+.PHONY: all cases model lane-synth lane-place lane-checks lane-early lane-eq top-synth check-floorplan ci clean
 all: lane-place
 
 # CONTENT STAMPS
@@ -49,11 +49,14 @@ top-synth: $(BUILD)/zdec/synth/synth.v
 check-floorplan: $(BUILD)/zdec_lane/place/zdec_lane.def
 	openroad -python -exit scripts/check_floorplan.py --def $< --config flow/zdec_lane/config.mk --limits signoff/zdec_lane.limits.toml
 
+lane-early: $(BUILD)/zdec_lane/place/zdec_lane.def
+	signoff run signoff/zdec_lane.toml --early $< --out $(BUILD)/signoff/zdec_lane.early
+
 # CI
 ci:
 	signoff run signoff/zdec_lane.toml --only lock,design,bench --out $(BUILD)/signoff/ci_lane
 	signoff run signoff/zdec.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top
-	$(MAKE) lane-place check-floorplan
+	$(MAKE) lane-place check-floorplan lane-checks lane-early
 
 clean:
 	rm -rf $(BUILD)/zdec_lane $(BUILD)/zdec
