@@ -50,7 +50,7 @@ lane-eq: $(BUILD)/zdec_lane/place/zdec_lane.def
 	  echo "verilog_design1_top: 'zdec_lane'"; \
 	  echo "verilog_design2_top: 'zdec_lane'"; \
 	  echo "liberty_files: [$$(ls $(realpath $(KIT_LIB))/*_SS_*.lib $(realpath $(KIT_LIB))/fake*.lib | sed 's/.*/\x27&\x27/' | paste -sd, -)]"; \
-	  echo "mode: replace"; \
+	  echo "registers: paired"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
@@ -58,3 +58,8 @@ lane-eq: $(BUILD)/zdec_lane/place/zdec_lane.def
 	  echo "hints: ['$(realpath $(BUILD))/zdec_lane/synth/stages']"; \
 	  echo "budget_wall_s: 900"; } > $(LANE_EQ)/job.yaml
 	cd $(LANE_EQ) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; tail -5 eqcheck.log; exit $$status
+
+# PLACED DESIGN CHECKS AND EARLY SIGN-OFF
+lane-checks: $(BUILD)/zdec_lane/place/zdec_lane.def
+	PLACED_ODB=$(LANE_RESULTS)/3_place.odb $(PNR) -exit flow/common/place_checks.tcl > $(BUILD)/zdec_lane/place/checks.log 2>&1 || { tail -20 $(BUILD)/zdec_lane/place/checks.log; exit 1; }
+	tail -1 $(BUILD)/zdec_lane/place/checks.log
