@@ -7,7 +7,7 @@ TOP_RTL := $(call design_files,designs/zdec.json)
 LANE_SDC := $(wildcard constraints/zdec_lane/*.sdc)
 TOP_SDC := $(wildcard constraints/zdec/*.sdc)
 
-.PHONY: all cases model lane-synth lane-place lane-checks lane-early lane-eq top-synth check-floorplan ci clean
+.PHONY: all cases model lane-synth lane-place lane-checks lane-early lane-eq check-floorplan ci clean
 all: lane-place
 
 # CONTENT STAMPS
@@ -42,9 +42,11 @@ include murphi/model.mk
 # TOOL RULES
 include tools/tools.mk
 
+# TOP LEVEL
+include flow/zdec/top.mk
+
 lane-synth: $(BUILD)/zdec_lane/synth/synth.v
 lane-place: $(BUILD)/zdec_lane/place/zdec_lane.def
-top-synth: $(BUILD)/zdec/synth/synth.v
 
 check-floorplan: $(BUILD)/zdec_lane/place/zdec_lane.def
 	openroad -python -exit scripts/check_floorplan.py --def $< --config flow/zdec_lane/config.mk --limits signoff/zdec_lane.limits.toml

@@ -45,15 +45,13 @@ switch $top_mode {
 }
 
 # DERATES
+# The SRAMs sit inside the hardened lanes, whose timing views already carry their 10% derate.
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# The SRAM macros have a typical view only, so they carry 10% each way.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_256x32}]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_256x32}]
 
 # DRIVERS AND LOADS
 if {![info exists top_views]} {
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [remove_from_collection [all_inputs] [get_ports {clk axil_clk tck}]]
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [delete_from_list [all_inputs] [get_ports {clk axil_clk tck}]]
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk axil_clk tck}]
 }
 set_load 4 [all_outputs]
@@ -108,11 +106,13 @@ if {$top_mode eq "shift"} {
 # RESETS
 # Each reset is asserted asynchronously and released through a synchronizer of its own clock; in test modes
 # the reset pins drive the registers directly and are timed as data.
+# Assertion passes the synchronizer's clear and reaches the synchronous resets as data; a reset is held for
+# at least four core cycles, so each path gets three.
 if {$top_mode in {shift capture}} {
   set_input_delay {*}$core_side -max [expr {0.5 * $clk_period}] [get_ports {rst_n axil_rst_n}]
   set_input_delay {*}$core_side -min 0 [get_ports {rst_n axil_rst_n}]
 } else {
-  set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n axil_rst_n}]
+  set_max_delay -ignore_clock_latency [expr {3 * $clk_period}] -from [get_ports {rst_n axil_rst_n}]
   set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 }
 # trst_n clears the TAP at once, with tck stopped if need be.

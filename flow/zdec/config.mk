@@ -16,15 +16,15 @@ export ASAP7_USE_VT = RVT LVT
 export LANE_VIEWS ?= $(PROJECT_DIR)/build/zdec_lane/views
 export ADDITIONAL_LEFS = $(LANE_VIEWS)/zdec_lane.lef $(TOP_WORK)/cover/zdec_lane_cover.lef
 export ADDITIONAL_LIBS = $(LANE_VIEWS)/zdec_lane_slow.lib $(TOP_WORK)/cover/zdec_lane_bar.lib
-export GDS_ALLOW_EMPTY = zdec_lane.*
 
 # FLOORPLAN
 # Two rows of four lanes with the lane's own size, 10 um channels between them and a margin for the pins
-# all round. The die follows from the lane's abstract.
+# all round. The die follows from the lane's abstract. The margin is a multiple of the 0.576 um grid on
+# which lanes.tcl puts the lanes.
 LANE_WIDTH := $(shell awk '$$1 == "SIZE" {print $$2; exit}' $(LANE_VIEWS)/zdec_lane.lef)
 LANE_HEIGHT := $(shell awk '$$1 == "SIZE" {print $$4; exit}' $(LANE_VIEWS)/zdec_lane.lef)
 export LANE_CHANNEL = 10
-export LANE_MARGIN = 10.8
+export LANE_MARGIN = 10.944
 TOP_WIDTH := $(shell echo "2 * $(LANE_MARGIN) + 4 * $(LANE_WIDTH) + 3 * $(LANE_CHANNEL)" | bc)
 TOP_HEIGHT := $(shell echo "2 * $(LANE_MARGIN) + 2 * $(LANE_HEIGHT) + $(LANE_CHANNEL)" | bc)
 export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
@@ -48,3 +48,6 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/zdec/place_start.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/zdec/place_end.tcl
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/zdec/layer_rc.tcl

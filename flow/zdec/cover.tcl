@@ -1,8 +1,8 @@
 # LANE COVERS
 # The placer and the legalizer read a block as its whole outline, which would close the notch. While the
 # top's rows are cut and its cells placed, each lane takes the bar master instead (the full-width part of
-# the L, with every lane pin where it was) and an arm instance covers the rest of the L. uncover_lanes puts
-# the real lane back in the same place and removes the arms.
+# the L, with every pin and obstruction of the lane where it was) and an arm instance covers the rest of
+# the L. uncover_lanes puts the real lane back in the same place and removes the arms.
 proc cover_lanes {} {
   set db [ord::get_db]
   set block [ord::get_db_block]

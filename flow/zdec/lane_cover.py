@@ -3,9 +3,9 @@ import argparse
 import re
 
 
-def read_pins(lef_text):
+def read_pins_and_obstructions(lef_text):
     start = lef_text.index("  PIN ")
-    end = lef_text.index("  OBS")
+    end = lef_text.index("END zdec_lane")
     return lef_text[start:end]
 
 
@@ -22,13 +22,13 @@ def main():
     width, height = (float(v) for v in re.search(r"SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", lef_text).groups())
     notch_x, notch_y = (float(v) for v in open(args.notch).read().split())
 
-    # The bar keeps every pin of the lane where it is, also those that lie above its own outline, and the
-    # arm covers the rest of the L without pins.
+    # The bar keeps every pin and obstruction of the lane where it is, also those that lie above its own
+    # outline, so the router sees the same lane. The arm only covers the rest of the L for the placer.
     with open(args.out_lef, "w") as out:
         out.write('VERSION 5.8 ;\nBUSBITCHARS "[]" ;\nDIVIDERCHAR "/" ;\n\n')
         out.write("MACRO zdec_lane_bar\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n")
         out.write(f"  SIZE {width:g} BY {notch_y:g} ;\n")
-        out.write(read_pins(lef_text))
+        out.write(read_pins_and_obstructions(lef_text))
         out.write("END zdec_lane_bar\n\n")
         out.write("MACRO zdec_lane_arm\n  CLASS BLOCK ;\n  ORIGIN 0 0 ;\n")
         out.write(f"  SIZE {notch_x:g} BY {height - notch_y:g} ;\n")

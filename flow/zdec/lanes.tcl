@@ -9,11 +9,12 @@ set channel [expr {round($::env(LANE_CHANNEL) * $dbu)}]
 
 # TRACK ALIGNMENT
 # A lane's own tracks start from its corner with the same offsets as the top's, so a corner on a multiple
-# of 1.728 um (sites, and the 36, 48 and 64 nm pitches) puts an upright copy on the top's tracks, and the
-# x tracks of a mirrored one. A mirrored copy's M4 tracks meet the top's when its top edge lies on an M4
-# track plus the track offset; its M6 tracks cannot meet at the same time with the kit's offsets (12 of
-# 48 nm on M4, 16 of 64 nm on M6). Channels are rounded down, so none grows past its width.
-set grid [expr {round(1.728 * $dbu)}]
+# of 0.576 um (the 36, 48 and 64 nm pitches) puts an upright copy on the top's tracks, and the x tracks of
+# a mirrored one. The top's rows are cut around the lanes, so the lanes need not sit on its sites. A
+# mirrored copy's M4 tracks meet the top's when its top edge lies on an M4 track plus the track offset.
+# Its M6 tracks cannot meet at the same time with the kit's offsets (12 of 48 nm on M4, 16 of 64 nm on
+# M6). Channels are rounded down, so none grows past its width.
+set grid [expr {round(0.576 * $dbu)}]
 set m4 [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
 set m4_offset [lindex [$m4 getGridPatternY 0] 0]
 set m4_pitch [lindex [$m4 getGridPatternY 0] 2]

@@ -15,9 +15,9 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offs
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 25.0 -offset 10.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch 50.0 -offset 20.7
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
-# The default via arrays between M8 and M9 break the kit's rules.
+# The default via arrays from M6 to M7 and from M8 to M9 break the kit's spacing rules.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # LANE PINS

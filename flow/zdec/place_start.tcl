@@ -5,8 +5,7 @@ cover_lanes
 # Pocket p is the space between the notches of lanes 2p and 2p+1, spine channel included. Each holds its
 # spine stage and both lane stages; the west pocket also holds the dispatcher, the east pocket the collector,
 # and pocket 1, next to the south pins, the registers, TAP, BIST sequencer and reset synchronizers.
-# Registers keep their module's name after synthesis and are placed by region; the gates between them
-# follow by wire length.
+# Registers keep their module's name after synthesis; the gates between them join a pocket below.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set notch_x [[$db findMaster zdec_lane_arm] getWidth]
@@ -54,6 +53,48 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# GATES BETWEEN REGISTERS
+# A gate without a module name joins a pocket when all its grouped neighbours on small nets belong to
+# that pocket, over a few passes, so that the logic between a pocket's registers stays there. A gate
+# between two pockets stays free, because tying it to either end stretches the other. Wide nets (resets,
+# enables) are left out, since they reach every pocket.
+set pocket_of {}
+dict for {pocket group} $groups {
+  foreach inst [$group getInsts] {
+    dict set pocket_of $inst $pocket
+  }
+}
+for {set pass 0} {$pass < 4} {incr pass} {
+  set joined {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $pocket_of $inst] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set votes {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {[dict exists $pocket_of $neighbour]} {
+          dict incr votes [dict get $pocket_of $neighbour]
+        }
+      }
+    }
+    if {[dict size $votes] == 1} {
+      dict set joined $inst [lindex $votes 0]
+    }
+  }
+  dict for {inst pocket} $joined {
+    [dict get $groups $pocket] addInst $inst
+    dict set pocket_of $inst $pocket
+    dict incr placed_in $pocket
+  }
+}
+
 dict for {pocket count} $placed_in {
-  puts "pockets: pocket $pocket holds $count named cells"
+  puts "pockets: pocket $pocket holds $count cells"
 }

@@ -7,12 +7,14 @@ LANE_PLACED_DB := $(BUILD)/zdec_lane/orfs/results/asap7/zdec_lane/base/3_place.o
 LANE_ODB ?= $(LANE_PLACED_DB)
 TOP_FILES := $(filter-out rtl/lane/%,$(TOP_RTL))
 TOP_RESULTS = $(TOP_WORK)/orfs/results/asap7/zdec/base
+TOP_TIMING_SDC ?= constraints/zdec/func.sdc
 
-.PHONY: lane-views top-netlist top-place top-timing top-check top-image
-lane-views: $(LANE_VIEWS)/zdec_lane.lef $(LANE_VIEWS)/zdec_lane_slow.lib $(LANE_VIEWS)/zdec_lane_fast.lib
+.PHONY: lane-views top-netlist top-place top-timing top-route-trial top-check top-image
+lane-views: $(LANE_VIEWS)/zdec_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/zdec_lane_$(corner).lib)
 top-netlist: $(TOP_WORK)/netlist/synth.v
 top-place: $(TOP_WORK)/place/zdec.def
 top-timing: $(TOP_WORK)/place/timing.rpt
+top-route-trial: $(TOP_WORK)/place/route_trial.log
 top-image: $(TOP_WORK)/place/zdec.png
 
 # The lane's database is written together with its DEF.
@@ -30,7 +32,7 @@ endif
 # LIBRARIES FOR THE TOP
 $(TOP_WORK)/lib/.done: $(KIT_LIB)/.done $(LANE_VIEWS)/zdec_lane_slow.lib
 	mkdir -p $(@D)
-	ln -sf $(abspath $(wildcard $(KIT_LIB)/*.lib)) $(@D)/
+	ln -sf $(abspath $(KIT_LIB))/*.lib $(@D)/
 	ln -sf $(abspath $(LANE_VIEWS)/zdec_lane_slow.lib) $(@D)/zdec_lane_slow.lib
 	touch $@
 

@@ -1,5 +1,4 @@
-# Run once for each view, in a session of its own: LANE_VIEW is lef, slow or fast. LANE_ODB names the
-# lane's database, LANE_VIEW_DIR the output folder, KIT_LIB the folder of the kit's Liberty.
+# One session a view: LANE_VIEW is lef, slow, typical or fast.
 set view $::env(LANE_VIEW)
 set view_dir $::env(LANE_VIEW_DIR)
 file mkdir $view_dir
@@ -31,7 +30,8 @@ if {$view eq "lef"} {
 
   # NOTCH CHECK
   # No rectangle on M1 to M6 in the written LEF, pin or obstruction, may reach into the notch. The rails
-  # and via stacks centred on the notch's south edge reach 25 nm past it at most, bloat included, and count as its edge.
+  # and via stacks centred on the notch's south edge reach up to 25 nm past it, bloat included, and count
+  # as its edge.
   set notch_left [expr {double($notch_x) / $dbu}]
   set notch_bottom [expr {double($notch_y) / $dbu}]
   set edge_band 0.025
@@ -80,7 +80,7 @@ if {$view eq "lef"} {
 # TIMING VIEW
 # One corner a session, so that the view takes no other corner's delays. The SDC skips its driving
 # cells once lane_views exists, so no arc carries the clock driver's delay.
-set corner_tag [dict get {slow SS fast FF} $view]
+set corner_tag [dict get {slow SS typical TT fast FF} $view]
 foreach vt {RVT LVT} {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
     read_liberty [lindex [glob $::env(KIT_LIB)/asap7sc7p5t_${group}_${vt}_${corner_tag}_nldm_*.lib] 0]

@@ -1,0 +1,5 @@
+# SUPPLY LAYERS
+# The platform gives M8 and M9 no resistance, which stops the grid analysis (PSM-0021). Their values
+# come from the kit's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
