@@ -17,10 +17,6 @@ $(BUILD)/zdec_lane/synth/synth.v: $(BUILD)/zdec_lane/rtl.md5 $(KIT_LIB)/.done
 	mkdir -p $(@D)
 	gatesyn tools/synth.tcl zdec_lane $(@D) $(KIT_LIB) constraints/zdec_lane/func.sdc $(LANE_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 
-$(BUILD)/zdec/synth/synth.v: $(BUILD)/zdec/rtl.md5 $(KIT_LIB)/.done
-	mkdir -p $(@D)
-	gatesyn tools/synth.tcl zdec $(@D) $(KIT_LIB) constraints/zdec/func.sdc $(TOP_RTL) > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
-
 # PLACE AND ROUTE
 LANE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/zdec_lane/config.mk \
   OPENROAD_EXE=$(PNR) WORK_HOME=$(CURDIR)/$(BUILD)/zdec_lane/orfs NUM_CORES=$(NUM_CORES) \

@@ -34,7 +34,12 @@ $(TOP_WORK)/place/zdec.def: $(TOP_WORK)/netlist/synth.v $(TOP_WORK)/flow.sdc $(T
 	$(PNR) -exit $(@D)/write_def.tcl
 
 # PLACED TIMING
-$(TOP_WORK)/place/timing.rpt: $(TOP_WORK)/place/zdec.def constraints/zdec/func.sdc flow/zdec/placed_timing.tcl
-	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_SDC_FILE=constraints/zdec/func.sdc KIT_LIB=$(KIT_LIB) \
+$(TOP_WORK)/place/timing.rpt: $(TOP_WORK)/place/zdec.def $(TOP_TIMING_SDC) flow/zdec/placed_timing.tcl
+	TOP_ODB=$(TOP_RESULTS)/3_place.odb TOP_SDC_FILE=$(TOP_TIMING_SDC) KIT_LIB=$(KIT_LIB) \
 	  LANE_LIB=$(LANE_VIEWS)/zdec_lane_slow.lib PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	  $(PNR) -threads 4 -exit flow/zdec/placed_timing.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+
+# SPINE ROUTE TRIAL
+$(TOP_WORK)/place/route_trial.log: $(TOP_WORK)/place/zdec.def flow/zdec/route_trial.tcl
+	TOP_ODB=$(TOP_RESULTS)/3_place.odb ROUTE_REPORT=$(TOP_WORK)/place/congestion.rpt \
+	  $(PNR) -threads 4 -exit flow/zdec/route_trial.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
