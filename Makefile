@@ -45,6 +45,9 @@ include tools/tools.mk
 # TOP LEVEL
 include flow/zdec/top.mk
 
+# OWN CHECKS
+include tests/checks.mk
+
 lane-synth: $(BUILD)/zdec_lane/synth/synth.v
 lane-place: $(BUILD)/zdec_lane/place/zdec_lane.def
 

@@ -54,7 +54,10 @@
    "+test=overlap",
    "+test=malformed",
    "+test=workload",
-   "+test=stress"
+   "+test=stress",
+   "+test=reset",
+   "+test=reset_start",
+   "+test=bist"
   ]
  },
  "spec": "doc/spec.rst",

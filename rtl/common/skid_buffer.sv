@@ -1,6 +1,7 @@
 // Register slice with registered ready on the input side and registered valid and data on the output side.
 module skid_buffer #(
-  parameter int WIDTH = 8
+  parameter int WIDTH = 8,
+  parameter int CONTROL_BITS = 0      // top bits of the word that are control and get a reset
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -44,15 +45,36 @@ module skid_buffer #(
   end
 
   // DATA
+  logic [WIDTH-1:0] main_data;
+
   always_ff @(posedge clk) begin
     if (main_load) begin
       if (skid_valid)
-        out_data <= skid_data;
+        main_data <= skid_data;
       else if (in_fire)
-        out_data <= in_data;
+        main_data <= in_data;
     end
     if (!main_load && in_fire)
       skid_data <= in_data;
+  end
+
+  // CONTROL BITS OF THE WORD
+  // A flag that travels in the word is an output of its own, so it must not be unknown after reset.
+  if (CONTROL_BITS > 0) begin : control_word
+    logic [CONTROL_BITS-1:0] control_data;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        control_data <= '0;
+      else if (main_load && skid_valid)
+        control_data <= skid_data[WIDTH-1 -: CONTROL_BITS];
+      else if (main_load && in_fire)
+        control_data <= in_data[WIDTH-1 -: CONTROL_BITS];
+    end
+
+    assign out_data = {control_data, main_data[WIDTH-CONTROL_BITS-1:0]};
+  end else begin : plain_word
+    assign out_data = main_data;
   end
 
 endmodule

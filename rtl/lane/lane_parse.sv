@@ -377,7 +377,11 @@ module lane_parse
       S_BHDR: begin
         if (byte_take) begin
           count_n = count + 3'd1;
-          block_header_n[{count[1:0], 3'd0} +: 8] = byte_in;
+          // Each byte is written through a compare rather than a variable part-select. Yosys writes such a
+          // part-select out as a select with a negative base, which Verilator evaluates wrongly.
+          for (int i = 0; i < 3; i++)
+            if (count[1:0] == 2'(i))
+              block_header_n[8*i +: 8] = byte_in;
           if (count == 3'd2)
             state_n = S_BDEC;
         end
@@ -441,7 +445,9 @@ module lane_parse
       S_LHDR: begin
         if (byte_take) begin
           count_n = count + 3'd1;
-          lit_header_n[{count, 3'd0} +: 8] = byte_in;
+          for (int i = 0; i < 5; i++)
+            if (count == 3'(i))
+              lit_header_n[8*i +: 8] = byte_in;
           if (count == lit_header_len - 3'd1)
             state_n = S_LDEC;
         end

@@ -64,7 +64,7 @@ module zdec_lane
   logic         page_error;
   logic         page_last;
 
-  skid_buffer #(.WIDTH(130)) u_out_slice (
+  skid_buffer #(.WIDTH(130), .CONTROL_BITS(2)) u_out_slice (
     .clk       (clk),
     .rst_n     (rst_n_q),
     .in_valid  (page_valid),
