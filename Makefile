@@ -61,7 +61,7 @@ lane-early: $(BUILD)/zdec_lane/place/zdec_lane.def
 ci:
 	signoff run signoff/zdec_lane.toml --only lock,design,bench --out $(BUILD)/signoff/ci_lane
 	signoff run signoff/zdec.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top
-	$(MAKE) lane-place check-floorplan lane-checks lane-early
+	$(MAKE) lane-place check-floorplan lane-checks lane-eq lane-early
 
 clean:
 	rm -rf $(BUILD)/zdec_lane $(BUILD)/zdec
