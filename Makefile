@@ -42,6 +42,9 @@ include murphi/model.mk
 # TOOL RULES
 include tools/tools.mk
 
+# LANE CLOCK TREE, ROUTING AND GDS
+include flow/zdec_lane/route.mk
+
 # TOP LEVEL
 include flow/zdec/top.mk
 
