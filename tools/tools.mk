@@ -20,7 +20,8 @@ $(BUILD)/zdec_lane/synth/synth.v: $(BUILD)/zdec_lane/rtl.md5 $(KIT_LIB)/.done
 # PLACE AND ROUTE
 LANE_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/zdec_lane/config.mk \
   OPENROAD_EXE=$(PNR) WORK_HOME=$(CURDIR)/$(BUILD)/zdec_lane/orfs NUM_CORES=$(NUM_CORES) \
-  SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/zdec_lane/synth/synth.v LANE_SIZE=$(LANE_SIZE)
+  SYNTH_NETLIST_FILES=$(CURDIR)/$(BUILD)/zdec_lane/synth/synth.v LANE_SIZE=$(LANE_SIZE) \
+  SDC_FILE=$(CURDIR)/$(BUILD)/zdec_lane/flow.sdc
 LANE_RESULTS = $(BUILD)/zdec_lane/orfs/results/asap7/zdec_lane/base
 
 $(BUILD)/zdec_lane/place/zdec_lane.def: $(BUILD)/zdec_lane/synth/synth.v $(BUILD)/zdec_lane/floorplan.md5 $(BUILD)/zdec_lane/flow.sdc
