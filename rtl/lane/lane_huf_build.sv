@@ -23,7 +23,7 @@ module lane_huf_build (
 );
 
   typedef enum logic [3:0] {
-    B_COLLECT, B_CHECK, B_LAST, B_RANK, B_ENDS, B_REPLAY, B_FILL, B_LARGE,
+    B_COLLECT, B_CHECK, B_LAST, B_ENDS, B_REPLAY, B_FILL, B_LARGE,
     B_READ, B_WAIT, B_MERGE, B_DONE, B_FAIL
   } state_t;
 
@@ -33,20 +33,21 @@ module lane_huf_build (
   // The weights are not stored: the first pass counts them, and the fill takes them from a second decode.
   logic [8:0]  symbols;
   logic [18:0] weight_sum;
-  logic [8:0]  rank_count [16];
+  logic [8:0]  rank_count [16];     // symbols of each weight, counted down again by the fill
   logic        bad_weight;
   logic [3:0]  max_bits;
   logic [3:0]  last_weight;
   logic [3:0]  rank;
-  logic [11:0] class_end [16];
   logic [11:0] class_ptr [16];
   logic [11:0] fill_total;
 
   // SMALL CLASS WORDS
-  logic [127:0] small_word [3];    // classes of 1, 2 and 4 entries a code
+  // A small class word keeps only the symbols, since every entry of class k has 11 - k code bits.
+  logic [63:0]  small_word [3];    // classes of 1, 2 and 4 entries a code
   logic [7:0]   small_mask [3];
   logic [7:0]   small_addr [3];
   logic [127:0] merge_word;
+  logic [63:0]  merge_symbols;
   logic [7:0]   merge_mask;
   logic [7:0]   merge_addr;
   logic [1:0]   merge_class;
@@ -68,16 +69,27 @@ module lane_huf_build (
   logic        fill_small;
   logic        fill_flush;
   logic [127:0] fill_word;
+  logic [63:0]  fill_symbols;
   logic [7:0]  fill_mask;
 
   // The last symbol may leave a write or a merge behind it.
   logic fill_last_done;
   logic skip_zero;
 
+  // REPLAYED WEIGHT
+  // The replayed weights pass through a register, so that the fill starts from a flop and not from the
+  // weight decoder's table.
+  logic       replay_phase;
+  logic       held_valid;
+  logic [3:0] held_weight;
+  logic       held_take;
+
+  assign replay_phase = (state inside {B_REPLAY, B_FILL, B_LARGE, B_READ, B_WAIT, B_MERGE});
+
   assign fill_last = (fill_symbol == symbols);
   assign fill_last_done = (fill_symbol == symbols + 9'd1);
-  assign fill_valid = fill_last || push_valid;
-  assign fill_weight = fill_last ? last_weight : push_weight;
+  assign fill_valid = fill_last || held_valid;
+  assign fill_weight = fill_last ? last_weight : held_weight;
   assign fill_shift = 5'd10 + {1'b0, fill_weight} - {1'b0, max_bits};
   assign fill_size = 12'd1 << fill_shift;
   assign fill_low = class_ptr[fill_weight];
@@ -85,36 +97,51 @@ module lane_huf_build (
   assign fill_bits = max_bits + 4'd1 - fill_weight;
   assign fill_entry = {4'd0, fill_bits, fill_symbol[7:0]};
   assign fill_small = (fill_shift < 5'd3);
-  assign fill_flush = (fill_high[2:0] == 3'd0) || (fill_high == class_end[fill_weight]);
+  assign fill_flush = (fill_high[2:0] == 3'd0) || (rank_count[fill_weight] == 9'd1);
 
   always_comb begin
-    fill_word = '0;
+    fill_symbols = '0;
     fill_mask = '0;
-    merge_word = '0;
+    merge_symbols = '0;
     merge_mask = '0;
     merge_addr = '0;
     for (int k = 0; k < 3; k++) begin
       if (fill_shift[1:0] == 2'(k)) begin
-        fill_word = small_word[k];
+        fill_symbols = small_word[k];
         fill_mask = small_mask[k];
       end
       if (merge_class == 2'(k)) begin
-        merge_word = small_word[k];
+        merge_symbols = small_word[k];
         merge_mask = small_mask[k];
         merge_addr = small_addr[k];
       end
     end
     for (int i = 0; i < 8; i++) begin
       if (3'(i) >= fill_low[2:0] && 12'(i) < {9'd0, fill_low[2:0]} + fill_size) begin
-        fill_word[16*i +: 16] = fill_entry;
+        fill_symbols[8*i +: 8] = fill_symbol[7:0];
         fill_mask[i] = 1'b1;
       end
+    end
+    for (int i = 0; i < 8; i++) begin
+      fill_word[16*i +: 16] = {4'd0, fill_bits, fill_symbols[8*i +: 8]};
+      merge_word[16*i +: 16] = {4'd0, 4'd11 - {2'd0, merge_class}, merge_symbols[8*i +: 8]};
     end
   end
 
   // Unused symbols need no table write, so they are taken while a long code or a merge is written.
-  assign skip_zero = (state inside {B_LARGE, B_READ, B_WAIT, B_MERGE}) && push_valid && (push_weight == 4'd0) && !fill_last;
-  assign push_ready = (state == B_COLLECT) || (state == B_FILL && !fill_last) || skip_zero;
+  assign skip_zero = (state inside {B_LARGE, B_READ, B_WAIT, B_MERGE}) && held_valid && (held_weight == 4'd0) && !fill_last;
+  assign held_take = (state == B_FILL && !fill_last && held_valid) || skip_zero;
+  assign push_ready = (state == B_COLLECT) || (replay_phase && (!held_valid || held_take));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || stop || clear || !replay_phase)
+      held_valid <= 1'b0;
+    else if (push_ready)
+      held_valid <= push_valid;
+    if (push_ready)
+      held_weight <= push_weight;
+  end
+
   assign replay = (state == B_REPLAY);
 
   // HIGHEST BITS
@@ -236,13 +263,9 @@ module lane_huf_build (
 
         B_LAST: begin
           rank_count[last_weight] <= rank_count[last_weight] + 9'd1;
-          state <= B_RANK;
-        end
-
-        B_RANK: begin
           rank <= 4'd1;
           fill_total <= 12'd0;
-          if (rank_count[1] < 9'd2)
+          if (rank_count[1] + 9'(last_weight == 4'd1) < 9'd2)
             state <= B_FAIL;
           else
             state <= B_ENDS;
@@ -250,7 +273,6 @@ module lane_huf_build (
 
         B_ENDS: begin
           class_ptr[rank] <= fill_total;
-          class_end[rank] <= fill_total + 12'(rank_count[rank] << (5'd10 + {1'b0, rank} - {1'b0, max_bits}));
           fill_total <= fill_total + 12'(rank_count[rank] << (5'd10 + {1'b0, rank} - {1'b0, max_bits}));
           rank <= rank + 4'd1;
           if (rank == max_bits)
@@ -270,10 +292,11 @@ module lane_huf_build (
               state <= B_DONE;
             if (fill_weight != 4'd0) begin
               class_ptr[fill_weight] <= fill_high;
+              rank_count[fill_weight] <= rank_count[fill_weight] - 9'd1;
               if (fill_small) begin
                 for (int k = 0; k < 3; k++) begin
                   if (fill_shift[1:0] == 2'(k)) begin
-                    small_word[k] <= fill_word;
+                    small_word[k] <= fill_symbols;
                     small_mask[k] <= (fill_flush && fill_mask == 8'hFF) ? 8'd0 : fill_mask;
                     small_addr[k] <= fill_low[10:3];
                   end

@@ -31,14 +31,16 @@ module lane_huf_streams (
 );
 
   // STREAM STATE
+  // Each stream holds two 64-bit halves of the frame ring, the one with top_bit and the one below it.
+  // Every half is fetched on its own, so each ring word is read twice.
   logic [3:0][15:0]  top_bit;        // next bit to read, counting down
   logic [3:0][15:0]  bits_left;
   logic [3:0][12:0]  literals_left;
   logic [3:0]        marker;         // padding and marker bit not yet skipped
   logic [3:0]        live;
-  logic [3:0][8:0]   first_word;
-  logic [3:0][127:0] upper_word;     // holds top_bit
-  logic [3:0][127:0] lower_word;
+  logic [3:0][9:0]   first_half;
+  logic [3:0][63:0]  upper_half;     // holds top_bit
+  logic [3:0][63:0]  lower_half;
   logic [3:0]        upper_ok;
   logic [3:0]        lower_ok;
   logic [3:0]        fetching;
@@ -49,18 +51,18 @@ module lane_huf_streams (
   // FETCH
   logic              outstanding;
   logic [1:0]        fetch_stream;      // request in rd_req, then the read in flight
-  logic [8:0]        fetch_word;
+  logic [9:0]        fetch_half;
   logic [1:0]        flight_stream;
-  logic [8:0]        flight_word;
+  logic [9:0]        flight_half;
   logic              fill_valid;
   logic [1:0]        fill_stream;
-  logic [8:0]        fill_word;
-  logic [127:0]      fill_data;
+  logic [9:0]        fill_half;
+  logic [63:0]       fill_data;
   logic [3:0]        need_upper;
   logic [3:0]        need_lower;
   logic              pick_valid;
   logic [1:0]        pick_stream;
-  logic [8:0]        pick_word;
+  logic [9:0]        pick_half;
 
   // LOOP STAGES
   logic              peek_valid;
@@ -77,18 +79,18 @@ module lane_huf_streams (
 
   // ISSUE
   logic [1:0]        issue_stream;
-  logic [6:0]        issue_offset;
+  logic [5:0]        issue_offset;
   logic              issue_lower_needed;
   logic              issue_ready;
-  logic [137:0]      issue_window;
+  logic [73:0]       issue_window;
   logic [10:0]       issue_peek;
 
   assign issue_stream = slot;
-  assign issue_offset = top_bit[issue_stream][6:0];
-  assign issue_lower_needed = (top_bit[issue_stream][15:7] != first_word[issue_stream]) && (issue_offset < 7'd10);
+  assign issue_offset = top_bit[issue_stream][5:0];
+  assign issue_lower_needed = (top_bit[issue_stream][15:6] != first_half[issue_stream]) && (issue_offset < 6'd10);
   assign issue_ready = running && live[issue_stream] && upper_ok[issue_stream]
                     && (lower_ok[issue_stream] || !issue_lower_needed);
-  assign issue_window = {upper_word[issue_stream], lower_word[issue_stream][127:118]};
+  assign issue_window = {upper_half[issue_stream], lower_half[issue_stream][63:54]};
   assign issue_peek = 11'(issue_window >> issue_offset);
 
   // TABLE READ
@@ -123,7 +125,7 @@ module lane_huf_streams (
   assign update_go = update_valid && running && live[us] && (marker[us] || commit_ready);
   assign update_top = top_bit[us] - {12'd0, update_count};
   assign update_left = bits_left[us] - {12'd0, update_count};
-  assign update_cross = (update_top[15:7] != top_bit[us][15:7]);
+  assign update_cross = (update_top[15:6] != top_bit[us][15:6]);
   assign update_last = marker[us] ? (literals_left[us] == 13'd0) : (literals_left[us] == 13'd1);
 
   assign commit_valid = update_go && !marker[us] && !update_overrun;
@@ -134,20 +136,20 @@ module lane_huf_streams (
   always_comb begin
     pick_valid = 1'b0;
     pick_stream = 2'd0;
-    pick_word = 9'd0;
+    pick_half = 10'd0;
     for (int s = 3; s >= 0; s--) begin
       need_upper[s] = running && live[s] && !fetching[s] && !(rd_req && fetch_stream == 2'(s)) && !upper_ok[s];
       need_lower[s] = running && live[s] && !fetching[s] && !(rd_req && fetch_stream == 2'(s)) && upper_ok[s] && !lower_ok[s]
-                   && (top_bit[s][15:7] != first_word[s]);
+                   && (top_bit[s][15:6] != first_half[s]);
       if (need_upper[s] || need_lower[s]) begin
         pick_valid = 1'b1;
         pick_stream = 2'(s);
-        pick_word = need_upper[s] ? top_bit[s][15:7] : top_bit[s][15:7] - 9'd1;
+        pick_half = need_upper[s] ? top_bit[s][15:6] : top_bit[s][15:6] - 10'd1;
       end
     end
   end
 
-  assign rd_addr = fetch_word[7:0];
+  assign rd_addr = fetch_half[8:1];
   assign busy = rd_req || outstanding || fill_valid;
   assign done = running && (live == 4'd0) && !failed;
   assign error = failed;
@@ -227,16 +229,16 @@ module lane_huf_streams (
 
     if (!rd_req || rd_gnt) begin
       fetch_stream <= pick_stream;
-      fetch_word <= pick_word;
+      fetch_half <= pick_half;
     end
     if (rd_req && rd_gnt) begin
       flight_stream <= fetch_stream;
-      flight_word <= fetch_word;
+      flight_half <= fetch_half;
     end
     if (rd_valid) begin
-      fill_data <= rd_data;
+      fill_data <= flight_half[0] ? rd_data[127:64] : rd_data[63:0];
       fill_stream <= flight_stream;
-      fill_word <= flight_word;
+      fill_half <= flight_half;
     end
   end
 
@@ -248,14 +250,14 @@ module lane_huf_streams (
         bits_left[s] <= {stream_end[s] - stream_begin[s], 3'b000};
         literals_left[s] <= stream_count[s];
         marker[s] <= 1'b1;
-        first_word[s] <= stream_begin[s][12:4];
+        first_half[s] <= stream_begin[s][12:3];
         upper_ok[s] <= 1'b0;
         lower_ok[s] <= 1'b0;
       end else begin
         logic fill_upper;
         logic fill_lower;
-        fill_upper = fill_valid && (fill_stream == 2'(s)) && (fill_word == top_bit[s][15:7]);
-        fill_lower = fill_valid && (fill_stream == 2'(s)) && (fill_word == top_bit[s][15:7] - 9'd1);
+        fill_upper = fill_valid && (fill_stream == 2'(s)) && (fill_half == top_bit[s][15:6]);
+        fill_lower = fill_valid && (fill_stream == 2'(s)) && (fill_half == top_bit[s][15:6] - 10'd1);
 
         if (update_go && us == 2'(s) && !update_overrun && !update_zero) begin
           top_bit[s] <= update_top;
@@ -266,16 +268,16 @@ module lane_huf_streams (
         end
 
         if (update_go && us == 2'(s) && !update_overrun && !update_zero && update_cross) begin
-          upper_word[s] <= fill_lower ? fill_data : lower_word[s];
+          upper_half[s] <= fill_lower ? fill_data : lower_half[s];
           upper_ok[s] <= lower_ok[s] || fill_lower;
           lower_ok[s] <= 1'b0;
         end else begin
           if (fill_upper) begin
-            upper_word[s] <= fill_data;
+            upper_half[s] <= fill_data;
             upper_ok[s] <= 1'b1;
           end
           if (fill_lower) begin
-            lower_word[s] <= fill_data;
+            lower_half[s] <= fill_data;
             lower_ok[s] <= 1'b1;
           end
         end

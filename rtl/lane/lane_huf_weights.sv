@@ -60,8 +60,7 @@ module lane_huf_weights
 
   // DECODING TABLE
   logic [3:0]  symbol_table [64];
-  logic [2:0]  bits_table [64];
-  logic [5:0]  base_table [64];
+  logic [6:0]  next_table [64];     // next state of each entry before its low bits are read
   logic [6:0]  symbol_next [16];
   logic [5:0]  spread_pos;
   logic [5:0]  high_pos;
@@ -167,20 +166,27 @@ module lane_huf_weights
   // TABLE ENTRY STATE
   logic [6:0] next_count;
   logic [3:0] next_symbol;
-  logic [2:0] next_high;
-  logic [2:0] next_bits;
-  logic [5:0] next_base;
+
+  assign next_symbol = symbol_table[entry];
+  assign next_count = symbol_next[next_symbol];
+
+  // STATE STEP FIELDS
+  // The bit count and base come from the stored next state as it is looked up. Shifting it by the bit
+  // count puts its highest bit at bit accuracy, so the base is the rest of it shifted.
+  logic [6:0] look_next;
+  logic [2:0] look_high;
+  logic [2:0] look_bits_next;
+  logic [5:0] look_base_next;
 
   always_comb begin
-    next_symbol = symbol_table[entry];
-    next_count = symbol_next[next_symbol];
-    next_high = 3'd0;
+    look_next = next_table[other_state];
+    look_high = 3'd0;
     for (int i = 0; i < 7; i++) begin
-      if (next_count[i])
-        next_high = 3'(i);
+      if (look_next[i])
+        look_high = 3'(i);
     end
-    next_bits = accuracy - next_high;
-    next_base = 6'((next_count << next_bits) - table_size);
+    look_bits_next = accuracy - look_high;
+    look_base_next = 6'((look_next & ~(7'd1 << look_high)) << look_bits_next);
   end
 
   // WINDOW MOVES
@@ -369,8 +375,7 @@ module lane_huf_weights
 
         W_NEXT: begin
           symbol_next[next_symbol] <= next_count + 7'd1;
-          bits_table[entry] <= next_bits;
-          base_table[entry] <= next_base;
+          next_table[entry] <= next_count;
           entry <= entry + 6'd1;
           if (entry == table_mask)
             state <= W_RESTART;
@@ -404,8 +409,8 @@ module lane_huf_weights
 
         W_LOOK:
           if (weight_ready) begin
-            look_bits <= bits_table[other_state];
-            look_base <= base_table[other_state];
+            look_bits <= look_bits_next;
+            look_base <= look_base_next;
             second <= 1'b0;
             state <= W_STEP;
           end
@@ -416,8 +421,8 @@ module lane_huf_weights
               state_two <= look_base + bw_value;
             else
               state_one <= look_base + bw_value;
-            look_bits <= bits_table[other_state];
-            look_base <= base_table[other_state];
+            look_bits <= look_bits_next;
+            look_base <= look_base_next;
             second <= !second;
             if (overflow)
               state <= W_DONE;

@@ -89,9 +89,13 @@ module lane_huf_writer (
 
   always_comb begin
     commit_word = stream_word[cs];
-    commit_word[{commit_pos[3:0], 3'b000} +: 8] = commit_byte;
-    for (int i = 0; i < 16; i++)
+    // Bytes are written by index: the variable part-select form on the left side came out wrong in the
+    // RTL as the mutant check rewrites it.
+    for (int i = 0; i < 16; i++) begin
+      if (commit_pos[3:0] == 4'(i))
+        commit_word[8*i +: 8] = commit_byte;
       commit_mask[i] = (4'(i) >= commit_low) && (4'(i) <= commit_pos[3:0]);
+    end
   end
 
   assign commit_ready = !flush_wait && !flushing && ({1'b0, queue_count} + {2'd0, event_valid} <= 3'd1);

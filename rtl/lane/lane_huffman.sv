@@ -38,7 +38,7 @@ module lane_huffman
 
   typedef enum logic [3:0] {
     T_IDLE, T_RESERVE, T_RAW, T_RLE, T_TREE, T_BUILD, T_JUMP_START, T_JUMP,
-    T_SETUP, T_DECODE, T_FLUSH, T_FLUSH_WAIT, T_QUIET, T_OUT
+    T_LAYOUT, T_SETUP, T_DECODE, T_FLUSH, T_FLUSH_WAIT, T_QUIET, T_OUT
   } state_t;
 
   state_t      state;
@@ -123,6 +123,21 @@ module lane_huffman
   // Huffman streams are read backwards, so the whole section must be in the ring before they start.
   assign source_ok = (job.kind == LIT_RLE) || (job.kind == LIT_RAW) || (source_gap <= 13'd4096);
 
+  // The space and source checks are registered, because the tail and the available position come from
+  // other units and the result starts every engine. Both only improve while a job waits, so the check
+  // from the cycle before is still true.
+  logic reserve_ok;
+  logic reserve_go;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      reserve_ok <= 1'b0;
+    else
+      reserve_ok <= (state == T_RESERVE) && space_ok && source_ok;
+  end
+
+  assign reserve_go = (state == T_RESERVE) && reserve_ok && !byte_busy;
+
   // STREAM LAYOUT
   pos_t        streams_base;
   pos_t        section_end;
@@ -130,6 +145,7 @@ module lane_huffman
   logic [16:0] jump_total;
   logic [12:0] segment;
   logic        layout_ok;
+  logic        layout_ok_q;             // checked a cycle ahead, so that the stream sums do not reach the start
 
   assign streams_base = job.src_pos + {5'd0, tree_size};
   assign section_end = job.src_pos + job.src_len;
@@ -171,6 +187,11 @@ module lane_huffman
       region_start[s] = (state == T_SETUP) ? lit_start + (job.four_streams ? 13'(s * segment) : 13'd0) : block_start;
   end
 
+  always_ff @(posedge clk) begin
+    if (state == T_LAYOUT)
+      layout_ok_q <= layout_ok;
+  end
+
   // SEQUENCE
   logic accept;
   logic out_load;
@@ -210,7 +231,7 @@ module lane_huffman
           end
 
         T_RESERVE:
-          if (space_ok && source_ok && !byte_busy) begin
+          if (reserve_go) begin
             reserved <= 1'b1;
             lit_start <= block_start;
             lit_end <= block_start + job.regen;
@@ -229,7 +250,7 @@ module lane_huffman
                 else if (job.four_streams)
                   state <= T_JUMP_START;
                 else
-                  state <= T_SETUP;
+                  state <= T_LAYOUT;
                 if (!table_valid)
                   failed <= 1'b1;
               end
@@ -266,7 +287,7 @@ module lane_huffman
             state <= T_QUIET;
           end else if (build_done) begin
             table_valid <= 1'b1;
-            state <= job.four_streams ? T_JUMP_START : T_SETUP;
+            state <= job.four_streams ? T_JUMP_START : T_LAYOUT;
           end
 
         T_JUMP_START: begin
@@ -284,12 +305,15 @@ module lane_huffman
             jump[jump_index] <= byte_data;
             jump_index <= jump_index + 3'd1;
             if (jump_index == 3'd5)
-              state <= T_SETUP;
+              state <= T_LAYOUT;
           end
+
+        T_LAYOUT:
+          state <= T_SETUP;
 
         T_SETUP:
           if (!byte_busy) begin
-            if (!layout_ok) begin
+            if (!layout_ok_q) begin
               failed <= 1'b1;
               state <= T_QUIET;
             end else begin
@@ -412,7 +436,7 @@ module lane_huffman
     byte_end = weights_byte_end;
     byte_pop = weights_byte_pop;
     if (state == T_RESERVE && job.kind == LIT_RAW) begin
-      byte_start = space_ok && source_ok && !byte_busy && (job.regen != 13'd0);
+      byte_start = reserve_go && (job.regen != 13'd0);
       byte_pos = job.src_pos;
       byte_backward = 1'b0;
       byte_limit = raw_last;
@@ -456,7 +480,7 @@ module lane_huffman
   );
 
   // TREE DESCRIPTION
-  assign build_clear = (state == T_RESERVE) && (job.kind == LIT_HUF) && space_ok && source_ok && !byte_busy;
+  assign build_clear = reserve_go && (job.kind == LIT_HUF);
   assign replay_go = (state == T_BUILD) && build_replay && !byte_busy;
   assign weights_start = build_clear || replay_go;
   assign weights_stop = (state == T_QUIET);
@@ -511,7 +535,7 @@ module lane_huffman
   );
 
   // STREAMS
-  assign streams_start = (state == T_SETUP) && !byte_busy && layout_ok;
+  assign streams_start = (state == T_SETUP) && !byte_busy && layout_ok_q;
   assign streams_stop = (state == T_QUIET) || (state == T_FLUSH);
 
   lane_huf_streams u_streams (
@@ -579,7 +603,7 @@ module lane_huffman
     end
   end
 
-  assign writer_start = ((state == T_RESERVE) && space_ok && source_ok && !byte_busy) || streams_start;
+  assign writer_start = reserve_go || streams_start;
   assign writer_clear = ((state == T_RESERVE) && job.first_block) || ((state == T_QUIET) && writer_idle && !byte_busy && !streams_busy);
   assign writer_flush = (state == T_FLUSH);
 

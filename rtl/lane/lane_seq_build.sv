@@ -211,14 +211,34 @@ module lane_seq_build (
     end
   end
 
+  // The threshold halves until it is no more than the remaining sum, which ends at the sum's highest
+  // set bit. That bit is found directly, so the update has a single adder ahead of it.
+  logic [9:0]  ones_above;        // any bit of remaining_next above this one
+  logic [9:0]  highest_one;
+  logic        threshold_fits;
+
   always_comb begin
     remaining_next = (value_q == 11'd0) ? remaining - 11'd1 : remaining - (value_q - 11'd1);
+
+    threshold_fits = 1'b0;
+    for (int i = 0; i < 10; i++) begin
+      ones_above[i] = |(remaining_next >> (i + 1));
+      highest_one[i] = remaining_next[i] && !ones_above[i];
+      if (threshold[i] && (remaining_next[i] || ones_above[i]))
+        threshold_fits = 1'b1;
+    end
+
     threshold_next = threshold;
     width_next = width;
-    for (int i = 0; i < 10; i++) begin
-      if (11'(threshold_next) > remaining_next && threshold_next > 10'd1) begin
-        threshold_next = threshold_next >> 1;
-        width_next = width_next - 4'd1;
+    if (!threshold_fits && remaining_next == 11'd0) begin
+      threshold_next = 10'd1;
+      width_next = 4'd1;
+    end else if (!threshold_fits) begin
+      threshold_next = highest_one;
+      width_next = 4'd0;
+      for (int i = 0; i < 10; i++) begin
+        if (highest_one[i])
+          width_next = width_next | 4'(i + 1);
       end
     end
   end
@@ -230,13 +250,18 @@ module lane_seq_build (
   // ASSIGN ARITHMETIC
   // Entry fields from bit 0: symbol (6), extra bits (5), state bits (4), next state base (9), and
   // extra plus state bits (5), which saves the sequence loop one adder level.
+  // Shifting next by bits puts its highest bit at bit log_in, so the base is the rest of next shifted.
   function automatic logic [31:0] entry(input logic [1:0] kind_in, input logic [5:0] code,
                                         input logic [9:0] next, input logic [3:0] log_in);
+    logic [3:0]  high;
     logic [3:0]  bits;
+    logic [9:0]  rest;
     logic [8:0]  shifted;
     logic [4:0]  extra;
-    bits = log_in - high_bit(next);
-    shifted = 9'((11'(next) << bits) - (11'd1 << log_in));
+    high = high_bit(next);
+    bits = log_in - high;
+    rest = next & ~(10'd1 << high);
+    shifted = 9'(rest << bits);
     case (kind_in)
       2'd0: extra = ll_extra(code);
       2'd1: extra = code[4:0];
@@ -246,8 +271,8 @@ module lane_seq_build (
   endfunction
 
   // COUNT ARRAY
-  // One read and one write a cycle. Symbol numbers above 52 never reach the read, and the explicit
-  // select keeps them defined.
+  // One read and one write a cycle. The read gives zero for symbol numbers above 52, which the
+  // spread reaches once at its end.
   logic [5:0]  read_index;
   logic [9:0]  weight;
   logic        weight_low;

@@ -2,6 +2,9 @@
 module lane_sequence_tb;
   import lane_pkg::*;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int MAX_JOBS = 128;
   localparam int MAX_LINES = 16384;
   localparam int MAX_CMDS = 16384;
@@ -328,12 +331,12 @@ module lane_sequence_tb;
       $display("sequences %0d, table build and first sequence %0d cycles, %0d cycles from first to last",
                sequences, build_cycles, last_sequence_cycle - first_sequence_cycle);
       $display("FIGURE seq_cycles_x100 %0d",
-               (last_sequence_cycle - first_sequence_cycle) * 100 / longint'(sequences - 1));
+               (last_sequence_cycle - first_sequence_cycle) * 100 / (longint'(sequences) - 1));
     end
     if (case_name == "rate" && stall == 0
-        && (last_sequence_cycle - first_sequence_cycle) * 100 > 210 * longint'(sequences - 1)) begin
+        && (last_sequence_cycle - first_sequence_cycle) * 100 > 202 * (longint'(sequences) - 1)) begin
       failures++;
-      $display("BENCH FAIL sequence rate above 2.1 cycles");
+      $display("BENCH FAIL sequence rate above 2.02 cycles");
     end
     if (failures == 0)
       $display("BENCH PASS");
