@@ -83,8 +83,9 @@ foreach entry $::lane_sram_clocks {
     continue
   }
 
+  # The buffer and its net take different names: a netlist cannot hold a cell and a wire of one name.
   set name "[string map {. _} $inst_name]_clock"
-  set copy [odb::dbInst_create $block [$nearest getMaster] $name]
+  set copy [odb::dbInst_create $block [$nearest getMaster] "${name}_buffer"]
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK
   [lane_signal_term $copy 1] connect $net
