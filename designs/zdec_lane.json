@@ -56,7 +56,7 @@
    "+test=workload",
    "+test=stress",
    "+test=reset",
-   "+test=reset_start",
+   "+test=reset_start +verilator+rand+reset+2 +verilator+seed+7",
    "+test=bist"
   ]
  },

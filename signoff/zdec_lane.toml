@@ -74,3 +74,13 @@ reason = "scan chains and lockup latches are stitched after global placement"
 
 [power]
 workload = "test=workload"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_out_*"]
+reason = "lockup latches at the lane's scan outputs, so that a chain that leaves the partition holds its bit for half a cycle"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane port list keeps test_mode for the top's test modes; the lane's reset comes registered from the top and needs no bypass"

@@ -508,7 +508,7 @@ module zdec_lane_tb;
         wait_drained("long reset");
       end
 
-      // First reset at the minimum length from a random start state (with +verilator+rand+reset+2)
+      // First reset at the minimum length, from a random start state when the simulator randomizes it
       "reset_start": begin
         load_case("ref", ref_first, ref_count);
         load_case("malformed", first, count);

@@ -3,8 +3,8 @@
 # its LEF abstract. TOP_WORK and LANE_VIEWS may point elsewhere for a trial run.
 TOP_WORK ?= $(BUILD)/zdec
 LANE_VIEWS ?= $(BUILD)/zdec_lane/views
-LANE_PLACED_DB := $(BUILD)/zdec_lane/orfs/results/asap7/zdec_lane/base/3_place.odb
-LANE_ODB ?= $(LANE_PLACED_DB)
+LANE_ROUTED_DB := $(BUILD)/zdec_lane/orfs/results/asap7/zdec_lane/base/6_final.odb
+LANE_ODB ?= $(LANE_ROUTED_DB)
 TOP_FILES := $(filter-out rtl/lane/%,$(TOP_RTL))
 TOP_RESULTS = $(TOP_WORK)/orfs/results/asap7/zdec/base
 TOP_TIMING_SDC ?= constraints/zdec/func.sdc
@@ -17,9 +17,9 @@ top-timing: $(TOP_WORK)/place/timing.rpt
 top-route-trial: $(TOP_WORK)/place/route_trial.log
 top-image: $(TOP_WORK)/place/zdec.png
 
-# The lane's database is written together with its DEF.
-ifeq ($(LANE_ODB),$(LANE_PLACED_DB))
-$(LANE_ODB): $(BUILD)/zdec_lane/place/zdec_lane.def ;
+# The top takes its lane views from the routed lane, whose database is written with its final DEF.
+ifeq ($(LANE_ODB),$(LANE_ROUTED_DB))
+$(LANE_ODB): $(BUILD)/zdec_lane/final/zdec_lane.def ;
 endif
 
 # FLOW CONSTRAINTS
