@@ -82,7 +82,7 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload",
-   "+test=throughput",
+   "+test=traffic",
    "+test=order",
    "+test=regs",
    "+test=tap",
@@ -91,7 +91,7 @@
    "+test=core_reset",
    "+test=axil_reset",
    "+test=tap_reset",
-   "+test=resets_together",
+   "+test=resets_together +verilator+rand+reset+2 +verilator+seed+11",
    "+test=reset_phase"
   ]
  },

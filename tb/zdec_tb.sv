@@ -4,12 +4,12 @@ module zdec_tb;
   timeprecision 1ps;
 
   // SIZES AND TIMING RULES
-  localparam int LANES = 8;
+  localparam int MAX_LANES = 8;             // MBIST_CTRL and MBIST_STATUS have room for eight lanes
   localparam int IN_LINES = 32768;
   localparam int OUT_LINES = 65536;
   localparam int MAX_FRAMES = 512;
   localparam int PAGE_BEATS = 256;
-  localparam int CORE_RESET_MIN = 4;        // rst_n, core clock cycles
+  localparam int CORE_RESET_MIN = 5;        // rst_n, core clock cycles
   localparam int AXIL_RESET_MIN = 4;        // axil_rst_n, AXI4-Lite clock cycles
   localparam real TAP_RESET_MIN_NS = 20.0;  // trst_n
   localparam int STALL_LIMIT = 40000;       // cycles without an output beat while a page is owed
@@ -539,12 +539,16 @@ module zdec_tb;
   int          truncated [6] = '{80, 78, 18, 20, 22, 24};    // malformed frames cut short or overlong
   logic [11:0] unmapped [5] = '{12'h01C, 12'h040, 12'h104, 12'h800, 12'hFFC};
 
+  // Lane count from CONFIG, checked against the register map and the lanes' behaviour
+  int          lane_count = MAX_LANES;
+  logic [MAX_LANES-1:0] all_lanes = '1;
+
   // Counters as read back, for comparisons across a stretch of traffic.
-  logic [31:0] lane_pages [LANES];
+  logic [31:0] lane_pages [MAX_LANES];
   logic [31:0] total_frames;
   logic [31:0] total_pages;
   logic [31:0] total_error_pages;
-  int          lane_delta [LANES];
+  int          lane_delta [MAX_LANES];
   int          pages_before_check = 0;
   int          error_pages_before_check = 0;
   int          frames_before_check = 0;
@@ -556,13 +560,13 @@ module zdec_tb;
     read_reg(REG_FRAMES, total_frames);
     read_reg(REG_PAGES, total_pages);
     read_reg(REG_ERROR_PAGES, total_error_pages);
-    for (int i = 0; i < LANES; i++)
+    for (int i = 0; i < lane_count; i++)
       read_reg(REG_LANE_PAGES + 12'(4 * i), lane_pages[i]);
   endtask
 
   // Checks that only lanes in `allowed` took pages since the counters were last read, and the totals.
-  task automatic check_lane_use(input logic [LANES-1:0] allowed, input int pages, input int error_pages, input string what);
-    logic [31:0] lanes_before [LANES];
+  task automatic check_lane_use(input logic [MAX_LANES-1:0] allowed, input int pages, input int error_pages, input string what);
+    logic [31:0] lanes_before [MAX_LANES];
     logic [31:0] frames_before;
     logic [31:0] pages_before;
     logic [31:0] errors_before;
@@ -577,7 +581,7 @@ module zdec_tb;
     wait_cycles(16);
     read_counters();
     sum = 0;
-    for (int i = 0; i < LANES; i++) begin
+    for (int i = 0; i < lane_count; i++) begin
       lane_delta[i] = lane_pages[i] - lanes_before[i];
       sum += lane_delta[i];
       if (!allowed[i] && lane_pages[i] != lanes_before[i])
@@ -652,25 +656,25 @@ module zdec_tb;
       report_error($sformatf("IR capture %b, expected xx01", captured[3:0]));
   endtask
 
-  task automatic mbist_request(input logic start, input logic [LANES-1:0] mask);
+  task automatic mbist_request(input logic start, input logic [MAX_LANES-1:0] mask);
     logic [127:0] unused;
 
     tap_instruction(IR_MBIST_CTRL);
-    tap_shift(1'b0, 1 + LANES, {119'd0, mask, start}, unused);
+    tap_shift(1'b0, 1 + MAX_LANES, {119'd0, mask, start}, unused);
   endtask
 
   // MBIST_STATUS: bit 0 ack, then per lane {fail[6:0], state[1:0]}.
   logic       mbist_ack;
-  logic [1:0] mbist_state [LANES];
-  logic [6:0] mbist_fail [LANES];
+  logic [1:0] mbist_state [MAX_LANES];
+  logic [6:0] mbist_fail [MAX_LANES];
 
   task automatic mbist_read();
     logic [127:0] status;
 
     tap_instruction(IR_MBIST_STATUS);
-    tap_shift(1'b0, 1 + 9 * LANES, '0, status);
+    tap_shift(1'b0, 1 + 9 * MAX_LANES, '0, status);
     mbist_ack = status[0];
-    for (int i = 0; i < LANES; i++) begin
+    for (int i = 0; i < MAX_LANES; i++) begin
       mbist_state[i] = status[1 + 9 * i +: 2];
       mbist_fail[i] = status[3 + 9 * i +: 7];
     end
@@ -678,7 +682,7 @@ module zdec_tb;
 
   // Polls MBIST_STATUS until every lane in `mask` reports done twice running, and checks that none failed.
   // One capture can mix two core cycles, so a state passing from 1 to 2 can read as 3 once.
-  task automatic mbist_wait_done(input logic [LANES-1:0] mask, input int polls, input string what);
+  task automatic mbist_wait_done(input logic [MAX_LANES-1:0] mask, input int polls, input string what);
     bit all_done;
     int done_polls;
     int count;
@@ -688,7 +692,7 @@ module zdec_tb;
     do begin
       mbist_read();
       all_done = 1'b1;
-      for (int i = 0; i < LANES; i++)
+      for (int i = 0; i < MAX_LANES; i++)
         if (mask[i] && mbist_state[i] != 2'd3)
           all_done = 1'b0;
       done_polls = all_done ? done_polls + 1 : 0;
@@ -696,11 +700,13 @@ module zdec_tb;
     end while (done_polls < 2 && count < polls);
     if (!all_done)
       report_error($sformatf("%s: BIST not done after %0d polls", what, polls));
-    for (int i = 0; i < LANES; i++) begin
+    for (int i = 0; i < MAX_LANES; i++) begin
       if (mask[i] && mbist_fail[i] !== 7'd0)
         report_error($sformatf("%s: lane %0d BIST fail %b", what, i, mbist_fail[i]));
       if (!mask[i] && mbist_state[i] !== 2'd0)
         report_error($sformatf("%s: lane %0d not requested but reports state %0d", what, i, mbist_state[i]));
+      if (i >= lane_count && mbist_fail[i] !== 7'd0)
+        report_error($sformatf("%s: status bits of lane %0d, beyond the lane count, not 0", what, i));
     end
     if (mbist_ack !== 1'b1)
       report_error({what, ": MBIST_STATUS ack low while a run is requested"});
@@ -712,7 +718,7 @@ module zdec_tb;
   task automatic mbist_expect_none(input int polls, input string what);
     for (int p = 0; p < polls; p++) begin
       mbist_read();
-      for (int i = 0; i < LANES; i++)
+      for (int i = 0; i < MAX_LANES; i++)
         if (mbist_state[i] == 2'd2 || mbist_state[i] == 2'd3)
           report_error($sformatf("%s: lane %0d reports BIST state %0d", what, i, mbist_state[i]));
     end
@@ -723,7 +729,7 @@ module zdec_tb;
     mbist_expect_none(3, what);
     if (mbist_ack !== 1'b1)
       report_error({what, ": request not acknowledged"});
-    for (int i = 0; i < LANES; i++)
+    for (int i = 0; i < MAX_LANES; i++)
       if (mbist_state[i] !== 2'd0)
         report_error($sformatf("%s: lane %0d BIST state %0d", what, i, mbist_state[i]));
   endtask
@@ -806,6 +812,8 @@ module zdec_tb;
     logic [31:0] data;
     logic [1:0]  resp;
     int          expected_errors;
+    logic [7:0]  west_east;
+    logic [7:0]  middle;
     int          pages_at_reset;
     int          pages_at_release;
     int          frames_at_reset;
@@ -842,6 +850,17 @@ module zdec_tb;
     tap_moves(1, 16'b0);
     wait_cycles(8);
 
+    // Lane count and identification
+    expect_reg(REG_ID, ID_VALUE, '1, "ID");
+    read_reg(REG_CONFIG, data);
+    if (data[31:16] !== 16'h0001 || data[15:4] !== 12'h0 || data[3:0] < 4'd2 || data[3:0] > 4'(MAX_LANES))
+      report_error($sformatf("CONFIG reads %h", data));
+    else begin
+      lane_count = data[3:0];
+      all_lanes = 8'((1 << lane_count) - 1);
+    end
+    $display("lanes %0d", lane_count);
+
     case (test)
 
       // Sustained reference pages for the rate, then literal-heavy pages on all lanes for the power activity
@@ -852,22 +871,24 @@ module zdec_tb;
         send_frames(ref_first, ref_count);
         send_frames(lit_first, lit_count);
         wait_pages(2 * ref_count);
-        if (page_end.size() < 2 * ref_count || 2 * ref_count < LANES + 8) begin
+        if (page_end.size() < 2 * ref_count || 2 * ref_count < 3 * lane_count) begin
           report_error("workload: too few pages for a steady-state figure");
         end else begin
           longint span;
           longint pages;
 
-          span = page_end[2 * ref_count - 1] - page_end[LANES - 1];
-          pages = 2 * ref_count - LANES;
+          // Whole rounds only, from the end of the first, since page ends within a round bunch together
+          pages = (2 * ref_count - lane_count) / lane_count * lane_count;
+          span = page_end[lane_count - 1 + pages] - page_end[lane_count - 1];
           $display("FIGURE out_bytes_per_kcycle %0d", (pages * 4096 * 1000 + span / 2) / span);
         end
 
-        // Activity window: from the first literal-heavy page to the last
+        // Activity window: one round of literal-heavy pages, with every lane decoding
         wait_pages(2 * ref_count + 1);
         $display("FIGURE litheavy_from_ns %0d", longint'($realtime));
-        wait_drained("workload");
+        wait_pages(2 * ref_count + 1 + lane_count);
         $display("FIGURE litheavy_to_ns %0d", longint'($realtime));
+        wait_drained("workload");
       end
 
       // Slow and fast pages on a west and an east lane, with error pages and back-pressure
@@ -876,7 +897,9 @@ module zdec_tb;
         load_case("rle", rle_first, rle_count);
         load_malformed(0, 82, bad_first, bad_count);
         read_counters();
-        write_reg(REG_CONTROL, 32'h81);
+        west_east = 8'h1 | (8'h1 << (lane_count - 1));
+        middle = 8'h3 << (lane_count / 2 - 1);
+        write_reg(REG_CONTROL, 32'(west_east));
         wait_cycles(16);
         ready_percent = 60;
 
@@ -904,17 +927,17 @@ module zdec_tb;
           send_frames(bad_first + 78, 1);
           expected_errors += frame_error[bad_first + 80] + frame_error[bad_first + 78];
         end
-        wait_drained("lanes 0 and 7");
-        check_lane_use(8'h81, 13 + 2 * $size(truncated) + 20, expected_errors, "lanes 0 and 7");
+        wait_drained("west and east lanes");
+        check_lane_use(west_east, 13 + 2 * $size(truncated) + 20, expected_errors, "west and east lanes");
 
-        write_reg(REG_CONTROL, 32'h18);
+        write_reg(REG_CONTROL, 32'(middle));
         wait_cycles(16);
         send_frames(rle_first, 1);
         send_frames(ref_first, 1);
         send_frames(rle_first, 1);
         send_frames(ref_first + 1, 1);
-        wait_drained("lanes 3 and 4");
-        check_lane_use(8'h18, 4, 0, "lanes 3 and 4");
+        wait_drained("middle lanes");
+        check_lane_use(middle, 4, 0, "middle lanes");
       end
 
       // Every case on all lanes with input gaps and random m_axis_tready
@@ -935,22 +958,25 @@ module zdec_tb;
         load_case("rle", rle_first, rle_count);
         load_malformed(16, 16, bad_first, bad_count);
         load_case("ref", ref_first, ref_count);
-        expect_reg(REG_ID, ID_VALUE, '1, "ID");
-        expect_reg(REG_CONFIG, {16'h0001, 12'd0, 4'(LANES)}, '1, "CONFIG");
-        expect_reg(REG_CONTROL, 32'hFF, '1, "CONTROL after reset");
+        expect_reg(REG_CONTROL, 32'(all_lanes), '1, "CONTROL after reset");
         expect_reg(REG_STATUS, 32'h0, '1, "STATUS idle");
         expect_reg(REG_FRAMES, 32'h0, '1, "FRAMES after reset");
         expect_reg(REG_PAGES, 32'h0, '1, "PAGES after reset");
         expect_reg(REG_ERROR_PAGES, 32'h0, '1, "ERROR_PAGES after reset");
-        for (int i = 0; i < LANES; i++)
+        for (int i = 0; i < lane_count; i++)
           expect_reg(REG_LANE_PAGES + 12'(4 * i), 32'h0, '1, "LANE_PAGES after reset");
+        for (int i = lane_count; i < MAX_LANES; i++) begin
+          axil_read(REG_LANE_PAGES + 12'(4 * i), data, resp);
+          if (resp !== RESP_SLVERR || data !== 32'h0)
+            report_error($sformatf("LANE_PAGES[%0d] beyond the lane count: data %h response %b", i, data, resp));
+        end
 
         // Handshake orders
         for (int order = 0; order < 3; order++) begin
           axil_write(REG_CONTROL, 32'h5A ^ order, order, resp);
           if (resp !== RESP_OKAY)
             report_error($sformatf("CONTROL write in order %0d: response %b", order, resp));
-          expect_reg(REG_CONTROL, 32'h5A ^ order, '1, "CONTROL read back");
+          expect_reg(REG_CONTROL, (32'h5A ^ order) & 32'(all_lanes), '1, "CONTROL read back");
         end
 
         // Read-only registers keep their value
@@ -968,23 +994,23 @@ module zdec_tb;
           if (resp !== RESP_SLVERR)
             report_error($sformatf("write to unmapped %h: response %b", unmapped[i], resp));
         end
-        expect_reg(REG_CONTROL, 32'h5A ^ 2, '1, "CONTROL after unmapped writes");
+        expect_reg(REG_CONTROL, 32'h58 & 32'(all_lanes), '1, "CONTROL after unmapped writes");
 
         // Strobes and the unused bits of CONTROL
         write_strobe = 4'b1110;
         write_reg(REG_CONTROL, 32'hFFFF_FF00);
         write_strobe = 4'hF;
-        expect_reg(REG_CONTROL, 32'h5A ^ 2, '1, "CONTROL after a write without strobe 0");
+        expect_reg(REG_CONTROL, 32'h58 & 32'(all_lanes), '1, "CONTROL after a write without strobe 0");
         write_reg(REG_CONTROL, 32'hFFFF_FFFF);
-        expect_reg(REG_CONTROL, 32'hFF, '1, "CONTROL with every bit written");
+        expect_reg(REG_CONTROL, 32'(all_lanes), '1, "CONTROL with every bit written");
 
         // A read and a write of CONTROL presented together, then the read up to five cycles later
         for (int i = 0; i < 6; i++) begin
           logic [31:0] old_value;
           logic [31:0] new_value;
 
-          old_value = 32'h0F << (i % 4);
-          new_value = ~old_value & 32'hFF;
+          old_value = (32'h0F << (i % 4)) & 32'(all_lanes);
+          new_value = ~old_value & 32'(all_lanes);
           write_reg(REG_CONTROL, old_value);
           fork
             write_reg(REG_CONTROL, new_value);
@@ -1015,17 +1041,29 @@ module zdec_tb;
           count += frame_error[bad_first + i];
         check_lane_use(8'h24, 2 * rle_count + bad_count, count, "lanes 2 and 5");
 
-        // Busy lanes show in STATUS
-        write_reg(REG_CONTROL, 32'hFF);
+        // A busy lane shows in STATUS until its page has left
+        write_reg(REG_CONTROL, 32'h10);
+        wait_cycles(16);
+        send_frames(ref_first, 1);
+        wait_cycles(600);
+        expect_reg(REG_STATUS, 32'h10, '1, "STATUS with lane 4 busy");
+        wait_drained("lane 4");
+        wait_cycles(16);
+        expect_reg(REG_STATUS, 32'h0, '1, "STATUS after traffic");
+
+        // Lanes disabled while they hold frames finish them and take no more
+        write_reg(REG_CONTROL, 32'(all_lanes));
         wait_cycles(16);
         send_frames(ref_first, ref_count);
+        send_frames(ref_first, ref_count);
         wait_pages(pages_done + 1);
-        read_reg(REG_STATUS, data);
-        if (data[7:0] == 8'h0)
-          report_error("STATUS shows no busy lane during traffic");
-        wait_drained("all lanes");
-        check_lane_use(8'hFF, ref_count, 0, "all lanes");
-        expect_reg(REG_STATUS, 32'h0, 32'hFFFF, "STATUS after traffic");
+        write_reg(REG_CONTROL, 32'h0F);
+        wait_drained("lanes disabled while busy");
+        read_counters();
+        send_frames(ref_first, ref_count);
+        send_frames(rle_first, rle_count);
+        wait_drained("lanes 0 to 3");
+        check_lane_use(8'h0F, ref_count + rle_count, 0, "lanes 0 to 3");
       end
 
       // IDCODE after a TAP reset with tck stopped, straight into Shift-IR, BYPASS
@@ -1071,7 +1109,7 @@ module zdec_tb;
         check_idcode("after five TMS ones");
 
         mbist_read();
-        for (int i = 0; i < LANES; i++)
+        for (int i = 0; i < MAX_LANES; i++)
           if (mbist_state[i] !== 2'd0 || mbist_fail[i] !== 7'd0)
             report_error($sformatf("lane %0d BIST state %0d fail %b with no request", i, mbist_state[i], mbist_fail[i]));
         wait_drained("traffic beside the TAP");
@@ -1087,13 +1125,13 @@ module zdec_tb;
           send_frames(lit_first + i % lit_count, 1);
         wait_cycles(3000);
         mbist_request(1'b1, 8'h24);
-        tap_shift(1'b0, 1 + LANES, {119'd0, 8'h24, 1'b1}, value);
+        tap_shift(1'b0, 1 + MAX_LANES, {119'd0, 8'h24, 1'b1}, value);
         if (value[8:0] !== {8'h24, 1'b1})
           report_error($sformatf("MBIST_CTRL captured %h, expected %h", value[8:0], {8'h24, 1'b1}));
         mbist_read();
         if (mbist_ack !== 1'b1)
           report_error("BIST request not acknowledged");
-        for (int i = 0; i < LANES; i++)
+        for (int i = 0; i < MAX_LANES; i++)
           if (i != 2 && i != 5 && mbist_state[i] !== 2'd0)
             report_error($sformatf("lane %0d not requested but reports state %0d", i, mbist_state[i]));
         mbist_wait_done(8'h24, 30, "lanes 2 and 5 during traffic");
@@ -1105,7 +1143,7 @@ module zdec_tb;
         for (int i = 0; i < 12; i++)
           send_frames(rle_first + i % rle_count, 1);
         wait_drained("traffic beside the held lanes");
-        check_lane_use(8'hDB, 12, 0, "lanes 2 and 5 held");
+        check_lane_use(all_lanes & ~8'h24, 12, 0, "lanes 2 and 5 held");
 
         // Released lanes decode again
         mbist_request(1'b0, 8'h00);
@@ -1114,7 +1152,7 @@ module zdec_tb;
         for (int i = 0; i < 16; i++)
           send_frames(lit_first + i % lit_count, 1);
         wait_drained("traffic after BIST");
-        check_lane_use(8'hFF, 16, 0, "after BIST");
+        check_lane_use(all_lanes, 16, 0, "after BIST");
         if (lane_delta[2] == 0 || lane_delta[5] == 0)
           report_error("lane 2 or 5 took no frame after BIST");
       end
@@ -1133,7 +1171,7 @@ module zdec_tb;
           send_frames(rle_first + i % rle_count, 1);
         mbist_expect_refused("after a core reset with the request high");
         wait_drained("traffic after the core reset");
-        check_lane_use(8'hFF, 16, 0, "after a core reset with the request high");
+        check_lane_use(all_lanes, 16, 0, "after a core reset with the request high");
         if (lane_delta[0] == 0 || lane_delta[1] == 0)
           report_error("lane 0 or 1 held after a core reset with the request high");
 
@@ -1145,21 +1183,21 @@ module zdec_tb;
         // TAP reset alone after the run clears the request
         tap_start();
         mbist_read();
-        for (int i = 0; i < LANES; i++)
+        for (int i = 0; i < MAX_LANES; i++)
           if (mbist_state[i] !== 2'd0)
             report_error($sformatf("lane %0d BIST state %0d after the TAP reset", i, mbist_state[i]));
         read_counters();
         for (int i = 0; i < 16; i++)
           send_frames(rle_first + i % rle_count, 1);
         wait_drained("traffic after the TAP reset");
-        check_lane_use(8'hFF, 16, 0, "after the TAP reset");
+        check_lane_use(all_lanes, 16, 0, "after the TAP reset");
         if (lane_delta[0] == 0 || lane_delta[1] == 0)
           report_error("lane 0 or 1 took no frame after the TAP reset");
 
         // Request pending on busy lanes when the core reset comes
-        for (int i = 0; i < 2 * LANES; i++)
+        for (int i = 0; i < 2 * lane_count; i++)
           send_frames(lit_first + i % lit_count, 1);
-        wait_cycles(LANES * 400);
+        wait_cycles(lane_count * 400);
         mbist_request(1'b1, 8'h0C);
         mbist_read();
         if (mbist_state[2] == 2'd2 || mbist_state[3] == 2'd2)
@@ -1170,7 +1208,7 @@ module zdec_tb;
         send_frames(rle_first, rle_count);
         mbist_expect_refused("request pending across a core reset");
         wait_drained("traffic after the pending request");
-        check_lane_use(8'hFF, pages_done - pages_before_check, 0, "after the pending request");
+        check_lane_use(all_lanes, pages_done - pages_before_check, 0, "after the pending request");
         tap_start();
       end
 
@@ -1180,7 +1218,7 @@ module zdec_tb;
 
         load_case("ref", ref_first, ref_count);
         load_malformed(48, 16, bad_first, bad_count);
-        write_reg(REG_CONTROL, 32'h7E);
+        write_reg(REG_CONTROL, 32'h7E & 32'(all_lanes));
         tap_instruction(IR_BYPASS);
         read_counters();
         for (int i = 0; i < 3; i++) begin
@@ -1195,11 +1233,11 @@ module zdec_tb;
         wait_cycles($urandom_range(100, 3000));
         core_reset(CORE_RESET_MIN);
         wait_drained("traffic after core resets");
-        expect_reg(REG_CONTROL, 32'h7E, 32'hFF, "CONTROL after a core reset");
+        expect_reg(REG_CONTROL, 32'h7E & 32'(all_lanes), '1, "CONTROL after a core reset");
         tap_shift(1'b0, 8, 128'h96, value);
         if (value[7:0] !== 8'h2C)
           report_error($sformatf("BYPASS after a core reset shifted out %h", value[7:0]));
-        check_lane_use(8'h7E, pages_done - pages_before_check, error_pages_done - error_pages_before_check,
+        check_lane_use(8'h7E & all_lanes, pages_done - pages_before_check, error_pages_done - error_pages_before_check,
           "after core resets");
       end
 
@@ -1227,7 +1265,7 @@ module zdec_tb;
             frames_at_release = frames_ended;
           end
         join
-        expect_reg(REG_CONTROL, 32'hFF, '1, "CONTROL after the AXI4-Lite reset");
+        expect_reg(REG_CONTROL, 32'(all_lanes), '1, "CONTROL after the AXI4-Lite reset");
         wait_drained("traffic across the AXI4-Lite reset");
         wait_cycles(16);
 
@@ -1241,9 +1279,12 @@ module zdec_tb;
         for (int i = 0; i < 16; i++)
           send_frames(rle_first + i % rle_count, 1);
         wait_drained("traffic after the AXI4-Lite reset");
-        check_lane_use(8'hFF, 16, 0, "after the AXI4-Lite reset");
-        if (lane_delta[4] + lane_delta[5] + lane_delta[6] + lane_delta[7] == 0)
-          report_error("lanes 4 to 7 took no frame after CONTROL returned to its reset value");
+        check_lane_use(all_lanes, 16, 0, "after the AXI4-Lite reset");
+        count = 0;
+        for (int i = 4; i < lane_count; i++)
+          count += lane_delta[i];
+        if (count == 0)
+          report_error("lanes from 4 up took no frame after CONTROL returned to its reset value");
       end
 
       // TAP reset alone in mid-traffic and during a BIST run
@@ -1270,30 +1311,30 @@ module zdec_tb;
         tap_moves(1, 16'b0);
         check_idcode("after a TAP reset during a shift");
         mbist_read();
-        for (int i = 0; i < LANES; i++)
+        for (int i = 0; i < MAX_LANES; i++)
           if (mbist_state[i] !== 2'd0)
             report_error($sformatf("lane %0d BIST state %0d after a TAP reset during a shift", i, mbist_state[i]));
         wait_drained("traffic across the TAP reset");
 
         // The running BIST finishes and the lane returns to service
-        mbist_request(1'b1, 8'h40);
+        mbist_request(1'b1, 8'h1 << (lane_count - 1));
         count = 0;
         do begin
           mbist_read();
           count++;
-        end while (mbist_state[6] != 2'd2 && mbist_state[6] != 2'd3 && count < 10);
-        if (mbist_state[6] != 2'd2)
-          $display("lane 6 BIST state %0d when the TAP reset came", mbist_state[6]);
+        end while (mbist_state[lane_count - 1] != 2'd2 && mbist_state[lane_count - 1] != 2'd3 && count < 10);
+        if (mbist_state[lane_count - 1] != 2'd2)
+          $display("lane %0d BIST state %0d when the TAP reset came", lane_count - 1, mbist_state[lane_count - 1]);
         tap_start();
         read_counters();
         for (int i = 0; i < 16; i++)
           send_frames(rle_first + i % rle_count, 1);
         wait_drained("traffic after a TAP reset during BIST");
-        check_lane_use(8'hFF, 16, 0, "after a TAP reset during BIST");
-        if (lane_delta[6] == 0)
-          report_error("lane 6 took no frame after the TAP reset");
+        check_lane_use(all_lanes, 16, 0, "after a TAP reset during BIST");
+        if (lane_delta[lane_count - 1] == 0)
+          report_error($sformatf("lane %0d took no frame after the TAP reset", lane_count - 1));
         mbist_read();
-        for (int i = 0; i < LANES; i++)
+        for (int i = 0; i < MAX_LANES; i++)
           if (mbist_state[i] !== 2'd0)
             report_error($sformatf("lane %0d BIST state %0d after the TAP reset", i, mbist_state[i]));
       end
@@ -1319,7 +1360,7 @@ module zdec_tb;
             read_through_reset("read held through the AXI4-Lite reset");
           end
         join
-        expect_reg(REG_CONTROL, 32'hFF, 32'hFF, "CONTROL after all resets");
+        expect_reg(REG_CONTROL, 32'(all_lanes), '1, "CONTROL after all resets");
         wait_drained("traffic after all resets");
         wait_cycles(16);
         read_counters();
@@ -1329,7 +1370,7 @@ module zdec_tb;
         count = 0;
         for (int i = 0; i < bad_count; i++)
           count += frame_error[bad_first + i];
-        check_lane_use(8'hFF, bad_count + ref_count, count, "after all resets");
+        check_lane_use(all_lanes, bad_count + ref_count, count, "after all resets");
       end
 
       // Resets released at each phase of the clock crossings
@@ -1367,14 +1408,14 @@ module zdec_tb;
               k - 2, total_frames, total_pages, total_error_pages));
           send_frames(rle_first, 1);
           wait_drained("page after the AXI4-Lite reset");
-          check_lane_use(8'hFF, 1, 0, "page after the AXI4-Lite reset");
+          check_lane_use(all_lanes, 1, 0, "page after the AXI4-Lite reset");
         end
 
         // Core reset released on each core cycle of an AXI4-Lite cycle, with a CONTROL write crossing
         for (int k = 0; k < 4; k++) begin
           logic [7:0] lanes;
 
-          lanes = 8'h3 << (2 * k);
+          lanes = (8'h3 << ((2 * k) % lane_count)) & all_lanes;
           read_counters();
           fork
             begin

@@ -1,6 +1,6 @@
 // Zstandard page decompressor with its dispatcher, page collector, spine, registers, TAP and decode lanes.
 module zdec #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   // PAGE INPUT
   input  logic [127:0] s_axis_tdata,
@@ -53,23 +53,18 @@ module zdec #(
   // SCAN
   input  logic         test_mode,
   input  logic         scan_en,
-  input  logic [35:0]  scan_in,
-  output logic [35:0]  scan_out
+  input  logic [4*LANES+3:0] scan_in,
+  output logic [4*LANES+3:0] scan_out
 );
 
   localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
   localparam int POCKETS = (LANES + 1) / 2;
+  localparam int MIDDLE = (POCKETS - 1) / 2;   // pocket of the registers, TAP and BIST sequencer
 
   // RESETS
-  logic core_rst_n;
-  logic axil_reset_n;
-
-  reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
-  );
+  // The core reset is synchronized in every spine stage, for that pocket's units.
+  logic [POCKETS-1:0] pocket_rst_n;
+  logic               axil_reset_n;
 
   reset_sync u_axil_reset (
     .clk       (axil_clk),
@@ -90,12 +85,12 @@ module zdec #(
   logic [LANES-1:0]     lane_hold;
   logic [LANES-1:0]     lane_busy;
   logic [LANES-1:0]     lane_idle;
-  logic                 page_done;
-  logic [LANE_BITS-1:0] page_done_lane;
-  logic                 order_valid;
-  logic [LANE_BITS-1:0] order_lane;
-  logic                 order_pop;
   logic                 frame_received;
+
+  logic                 order_bus_valid [POCKETS+1];
+  logic [LANE_BITS-1:0] order_bus_lane [POCKETS+1];
+  logic                 page_end_bus_valid [POCKETS+1];
+  logic [LANE_BITS-1:0] page_end_bus_lane [POCKETS+1];
 
   logic [LANES-1:0]     frame_bus_valid [POCKETS+1];
   logic                 frame_bus_ready [POCKETS+1];
@@ -106,7 +101,7 @@ module zdec #(
     .LANE_BITS (LANE_BITS)
   ) u_dispatch (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (pocket_rst_n[0]),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tkeep   (s_axis_tkeep),
     .s_axis_tlast   (s_axis_tlast),
@@ -114,22 +109,22 @@ module zdec #(
     .s_axis_tready  (s_axis_tready),
     .lane_enable    (lane_enable),
     .lane_hold      (lane_hold),
-    .page_done      (page_done),
-    .page_done_lane (page_done_lane),
+    .page_end       (page_end_bus_valid[0]),
+    .page_end_lane  (page_end_bus_lane[0]),
     .lane_busy      (lane_busy),
     .lane_idle      (lane_idle),
     .frame_valid    (frame_bus_valid[0]),
     .frame_ready    (frame_bus_ready[0]),
     .frame_data     (frame_bus_data[0]),
-    .order_valid    (order_valid),
-    .order_lane     (order_lane),
-    .order_pop      (order_pop),
-    .frame_received (frame_received)
+    .order_push      (order_bus_valid[0]),
+    .order_push_lane (order_bus_lane[0]),
+    .frame_received  (frame_received)
   );
 
   // SPINE
-  // Pocket p serves lanes 2p and 2p+1. Both buses run from the west pocket to the east pocket,
-  // and the grants run back from the collector in the east.
+  // Pocket p serves lanes 2p and 2p+1. Both buses and the order entries run from the west pocket to
+  // the east pocket. The grants run back from the collector in the east, and the page ends from the
+  // pocket whose lane sent the page.
   logic                 page_bus_valid [POCKETS+1];
   logic                 page_bus_ready [POCKETS+1];
   logic [129:0]         page_bus_data [POCKETS+1];
@@ -145,14 +140,19 @@ module zdec #(
   assign page_bus_valid[0] = 1'b0;
   assign page_bus_data[0] = '0;
   assign frame_bus_ready[POCKETS] = 1'b0;
+  assign page_end_bus_valid[POCKETS] = 1'b0;
+  assign page_end_bus_lane[POCKETS] = '0;
 
   for (genvar p = 0; p < POCKETS; p++) begin : g_pocket
     zdec_spine_stage #(
       .LANES      (LANES),
+      .LANE_BITS  (LANE_BITS),
       .FIRST_LANE (2*p)
     ) u_spine_stage (
       .clk             (clk),
-      .rst_n           (core_rst_n),
+      .rst_n_in        (rst_n),
+      .test_mode       (test_mode),
+      .pocket_rst_n    (pocket_rst_n[p]),
       .frame_in_valid  (frame_bus_valid[p]),
       .frame_in_ready  (frame_bus_ready[p]),
       .frame_in_data   (frame_bus_data[p]),
@@ -167,6 +167,14 @@ module zdec #(
       .page_out_data   (page_bus_data[p+1]),
       .grant_in        (grant_bus[p+1]),
       .grant_out       (grant_bus[p]),
+      .order_in_valid     (order_bus_valid[p]),
+      .order_in_lane      (order_bus_lane[p]),
+      .order_out_valid    (order_bus_valid[p+1]),
+      .order_out_lane     (order_bus_lane[p+1]),
+      .page_end_in_valid  (page_end_bus_valid[p+1]),
+      .page_end_in_lane   (page_end_bus_lane[p+1]),
+      .page_end_out_valid (page_end_bus_valid[p]),
+      .page_end_out_lane  (page_end_bus_lane[p]),
       .link_valid      (link_valid[2*p +: 2]),
       .link_ready      (link_ready[2*p +: 2]),
       .link_data       (link_data[p]),
@@ -186,10 +194,9 @@ module zdec #(
     .LANE_BITS (LANE_BITS)
   ) u_collect (
     .clk             (clk),
-    .rst_n           (core_rst_n),
-    .order_valid     (order_valid),
-    .order_lane      (order_lane),
-    .order_pop       (order_pop),
+    .rst_n           (pocket_rst_n[POCKETS-1]),
+    .order_push      (order_bus_valid[POCKETS]),
+    .order_push_lane (order_bus_lane[POCKETS]),
     .page_valid      (page_bus_valid[POCKETS]),
     .page_ready      (page_bus_ready[POCKETS]),
     .page_data       (page_bus_data[POCKETS]),
@@ -199,8 +206,6 @@ module zdec #(
     .m_axis_tlast    (m_axis_tlast),
     .m_axis_tvalid   (m_axis_tvalid),
     .m_axis_tready   (m_axis_tready),
-    .page_done       (page_done),
-    .page_done_lane  (page_done_lane),
     .page_sent       (page_sent),
     .error_page_sent (error_page_sent),
     .lane_page_sent  (lane_page_sent)
@@ -210,6 +215,8 @@ module zdec #(
   logic [LANES-1:0]   lane_bist_start;
   logic [LANES-1:0]   lane_bist_done;
   logic [7*LANES-1:0] lane_bist_fail;
+  logic [LANES-1:0]   gathered_done;
+  logic [7*LANES-1:0] gathered_fail;
   logic [8*LANES-1:0] unused_lane_scan;
 
   for (genvar i = 0; i < 2*POCKETS; i++) begin : g_lane
@@ -223,7 +230,7 @@ module zdec #(
       // register and takes them into one, so they need no staging register of their own.
       zdec_lane_stage u_lane_stage (
         .clk             (clk),
-        .rst_n           (core_rst_n),
+        .rst_n           (pocket_rst_n[i/2]),
         .bist_start_in   (lane_bist_start[i]),
         .bist_done_out   (lane_bist_done[i]),
         .bist_fail_out   (lane_bist_fail[7*i +: 7]),
@@ -232,6 +239,15 @@ module zdec #(
         .lane_bist_done  (bist_done),
         .lane_bist_fail  (bist_fail)
       );
+
+      // BIST status gather
+      // A second register between the lane stage and the BIST sequencer, placed on the way between the
+      // pockets, so that neither part of the path spans a whole hop. It needs no reset, because the lane
+      // stage clears done in the first edge of a core reset and the reset lasts longer than that.
+      always_ff @(posedge clk) begin
+        gathered_done[i] <= lane_bist_done[i];
+        gathered_fail[7*i +: 7] <= lane_bist_fail[7*i +: 7];
+      end
 
       zdec_lane u_lane (
         .clk        (clk),
@@ -274,12 +290,12 @@ module zdec #(
     .LANES (LANES)
   ) u_mbist (
     .clk          (clk),
-    .rst_n        (core_rst_n),
+    .rst_n        (pocket_rst_n[MIDDLE]),
     .request      (bist_request),
     .request_mask (bist_lane_mask[LANES-1:0]),
     .lane_idle    (lane_idle),
-    .lane_done    (lane_bist_done),
-    .lane_fail    (lane_bist_fail),
+    .lane_done    (gathered_done),
+    .lane_fail    (gathered_fail),
     .lane_start   (lane_bist_start),
     .lane_hold    (lane_hold),
     .status       (bist_status)

@@ -1,15 +1,14 @@
 // Page collector that grants the lane at the head of the order queue and forwards its page to the output stream.
 module zdec_collect #(
-  parameter int LANES = 8,
+  parameter int LANES = 6,
   parameter int LANE_BITS = 3
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
 
-  // ORDER QUEUE
-  input  logic                 order_valid,
-  input  logic [LANE_BITS-1:0] order_lane,
-  output logic                 order_pop,
+  // ORDER ENTRIES, FROM THE DISPATCHER ALONG THE SPINE
+  input  logic                 order_push,
+  input  logic [LANE_BITS-1:0] order_push_lane,
 
   // PAGE BUS AND GRANTS
   input  logic                 page_valid,
@@ -25,12 +24,37 @@ module zdec_collect #(
   input  logic                 m_axis_tready,
 
   // PAGE EVENTS
-  output logic                 page_done,      // to the dispatcher: the page has left the bus
-  output logic [LANE_BITS-1:0] page_done_lane,
   output logic                 page_sent,      // the last beat of a page has left on the stream
   output logic                 error_page_sent,
   output logic [LANES-1:0]     lane_page_sent
 );
+
+  // ORDER QUEUE
+  // The head entry stays in the queue until its page has passed. The dispatcher lets each lane hold
+  // two frames, counted until the page leaves the lane, and at most one page is on its way from a lane
+  // to here, so the queue never holds more than 2 * LANES + 1 entries.
+  localparam int ORDER_DEPTH = 2 ** $clog2(2 * LANES + 1);
+
+  logic                 order_valid;
+  logic [LANE_BITS-1:0] order_lane;
+  logic                 order_pop;
+  logic                 order_full;
+
+  zdec_order_fifo #(
+    .DEPTH (ORDER_DEPTH),
+    .WIDTH (LANE_BITS)
+  ) u_order_fifo (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .push      (order_push),
+    .push_data (order_push_lane),
+    .full      (order_full),
+    .pop       (order_pop),
+    .out_valid (order_valid),
+    .out_data  (order_lane)
+  );
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(order_push && order_full));
 
   // HEAD OF THE ORDER QUEUE
   logic                 forwarding;
@@ -39,6 +63,7 @@ module zdec_collect #(
   logic                 take;
   logic                 beat_fire;
   logic                 slice_ready;
+  logic                 page_done;
 
   // The head entry is popped with the registered page end, and the next grant waits for the
   // queue to show its new head.
@@ -73,8 +98,6 @@ module zdec_collect #(
       beat_count <= beat_count + 8'd1;
     end
   end
-
-  assign page_done_lane = current_lane;
 
   // OUTPUT SLICE
   // The lane number travels with each beat so that the page counters follow the stream port.

@@ -1,6 +1,6 @@
 // Frame dispatcher that narrows the input stream to 64 bits and sends each frame whole to the next free lane.
 module zdec_dispatch #(
-  parameter int LANES = 8,
+  parameter int LANES = 6,
   parameter int LANE_BITS = 3
 ) (
   input  logic                 clk,
@@ -16,8 +16,8 @@ module zdec_dispatch #(
   // LANE STATE
   input  logic [LANES-1:0]     lane_enable,
   input  logic [LANES-1:0]     lane_hold,
-  input  logic                 page_done,
-  input  logic [LANE_BITS-1:0] page_done_lane,
+  input  logic                 page_end,       // a page has left its lane, along the spine
+  input  logic [LANE_BITS-1:0] page_end_lane,
   output logic [LANES-1:0]     lane_busy,
   output logic [LANES-1:0]     lane_idle,
 
@@ -26,10 +26,9 @@ module zdec_dispatch #(
   input  logic                 frame_ready,
   output logic [72:0]          frame_data,
 
-  // ORDER QUEUE HEAD
-  output logic                 order_valid,
-  output logic [LANE_BITS-1:0] order_lane,
-  input  logic                 order_pop,
+  // ORDER ENTRIES, TO THE COLLECTOR ALONG THE SPINE
+  output logic                 order_push,
+  output logic [LANE_BITS-1:0] order_push_lane,
 
   output logic                 frame_received
 );
@@ -90,7 +89,6 @@ module zdec_dispatch #(
   // sees the counts and pointer that include that start. A BIST hold rising after the choice does
   // not stop the frame, because the sequencer counts a pending choice as a frame held by the lane.
   logic [1:0]           outstanding [LANES];
-  logic                 order_full;
   logic [LANES-1:0]     eligible;
   logic                 choice_valid;
   logic [LANE_BITS-1:0] choice;
@@ -99,7 +97,7 @@ module zdec_dispatch #(
   logic [LANE_BITS-1:0] last_lane;
 
   for (genvar i = 0; i < LANES; i++) begin : g_eligible
-    assign eligible[i] = lane_enable[i] && !lane_hold[i] && (outstanding[i] != 2'd2) && !order_full;
+    assign eligible[i] = lane_enable[i] && !lane_hold[i] && (outstanding[i] != 2'd2);
   end
 
   logic [2*LANES-1:0] eligible_rotated;
@@ -168,32 +166,29 @@ module zdec_dispatch #(
       choice <= next_lane;
   end
 
-  // ORDER QUEUE
-  // The head entry stays in the queue until the collector has passed its page, so the queue holds
-  // one entry for every outstanding frame.
-  zdec_order_fifo #(
-    .DEPTH (16),
-    .WIDTH (LANE_BITS)
-  ) u_order_fifo (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (frame_start),
-    .push_data (choice),
-    .full      (order_full),
-    .pop       (order_pop),
-    .out_valid (order_valid),
-    .out_data  (order_lane)
-  );
+  // ORDER ENTRIES
+  // The order queue sits with the collector, and each frame start travels there along the spine.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      order_push <= 1'b0;
+    else
+      order_push <= frame_start;
+  end
+
+  always_ff @(posedge clk) begin
+    order_push_lane <= choice;
+  end
 
   // OUTSTANDING FRAMES
-  // A lane holds at most two frames, so at most two are outstanding for it between the frame
-  // start and the end of its page at the collector.
+  // A lane holds at most two frames, from the frame's first beat until its page's last beat has left
+  // the lane. The count covers the frame from its start here until the page end arrives along the
+  // spine, which only delays a choice.
   for (genvar i = 0; i < LANES; i++) begin : g_outstanding
     logic add;
     logic remove;
 
     assign add = frame_start && (choice == LANE_BITS'(i));
-    assign remove = page_done && (page_done_lane == LANE_BITS'(i));
+    assign remove = page_end && (page_end_lane == LANE_BITS'(i));
 
     always_ff @(posedge clk) begin
       if (!rst_n)

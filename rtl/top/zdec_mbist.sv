@@ -1,6 +1,6 @@
 // Memory BIST sequencer that takes the TAP's request into the core clock and starts each masked lane once it is idle.
 module zdec_mbist #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -9,7 +9,7 @@ module zdec_mbist #(
   input  logic [LANES-1:0]   request_mask,   // TAP clock domain, stable while request is high
 
   input  logic [LANES-1:0]   lane_idle,      // no frame or page of the lane in the top
-  input  logic [LANES-1:0]   lane_done,
+  input  logic [LANES-1:0]   lane_done,      // from the status gather
   input  logic [7*LANES-1:0] lane_fail,
   output logic [LANES-1:0]   lane_start,
   output logic [LANES-1:0]   lane_hold,      // keeps the dispatcher away from the lane

@@ -1,6 +1,6 @@
 // AXI4-Lite register block on the divided clock.
 module zdec_regs #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic               clk,
   input  logic               rst_n,

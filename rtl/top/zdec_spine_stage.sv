@@ -1,10 +1,13 @@
 // Spine stage of one pocket, which registers the shared frame and page buses and serves the pocket's two lanes.
 module zdec_spine_stage #(
-  parameter int LANES = 8,
+  parameter int LANES = 6,
+  parameter int LANE_BITS = 3,
   parameter int FIRST_LANE = 0           // the pocket serves lanes FIRST_LANE and FIRST_LANE + 1
 ) (
   input  logic               clk,
-  input  logic               rst_n,
+  input  logic               rst_n_in,         // core reset pin, asynchronous
+  input  logic               test_mode,
+  output logic               pocket_rst_n,     // synchronized, for every unit in the pocket
 
   // FRAME BUS, FROM THE WEST
   input  logic [LANES-1:0]   frame_in_valid,   // one bit for each lane, at most one set
@@ -30,6 +33,19 @@ module zdec_spine_stage #(
   input  logic [LANES-1:0]   grant_in,
   output logic [LANES-1:0]   grant_out,
 
+  // ORDER ENTRIES, FROM THE WEST AND TO THE EAST
+  input  logic                 order_in_valid,
+  input  logic [LANE_BITS-1:0] order_in_lane,
+  output logic                 order_out_valid,
+  output logic [LANE_BITS-1:0] order_out_lane,
+
+  // PAGE ENDS, FROM THE EAST AND TO THE WEST
+  // A page end is sent when the last beat of a page leaves its lane.
+  input  logic                 page_end_in_valid,
+  input  logic [LANE_BITS-1:0] page_end_in_lane,
+  output logic                 page_end_out_valid,
+  output logic [LANE_BITS-1:0] page_end_out_lane,
+
   // LOCAL LANES
   output logic [1:0]         link_valid,
   input  logic [1:0]         link_ready,
@@ -38,6 +54,20 @@ module zdec_spine_stage #(
   output logic [1:0]         lane_page_ready,
   input  logic [259:0]       lane_page_data
 );
+
+  // POCKET RESET
+  // Each pocket synchronizes the pin itself, so that the reset reaches the pocket's units over a short
+  // path and still asserts at once. Pockets may leave reset one cycle apart.
+  logic rst_n;
+
+  reset_sync u_reset (
+    .clk       (clk),
+    .rst_n_in  (rst_n_in),
+    .test_mode (test_mode),
+    .rst_n_out (rst_n)
+  );
+
+  assign pocket_rst_n = rst_n;
 
   // FRAME BUS SLICE
   logic             frame_valid;
@@ -145,6 +175,33 @@ module zdec_spine_stage #(
       merge_valid = 1'b1;
       merge_data = lane_page_data[259:130];
     end
+  end
+
+  // ORDER ENTRIES AND PAGE ENDS
+  // Neither path stalls, so one register a pocket is enough. Only one lane holds a grant, and the next
+  // grant comes long after a page end has passed, so a local page end never meets one from the east.
+  logic [1:0]           lane_page_end;
+  logic [LANE_BITS-1:0] local_end_lane;
+
+  assign lane_page_end[0] = lane_fire[0] && lane_page_data[129];
+  assign lane_page_end[1] = lane_fire[1] && lane_page_data[259];
+  assign local_end_lane = lane_page_end[1] ? LANE_BITS'(FIRST_LANE + 1) : LANE_BITS'(FIRST_LANE);
+
+  assert property (@(posedge clk) disable iff (!rst_n) !(page_end_in_valid && (|lane_page_end)));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_out_valid <= 1'b0;
+      page_end_out_valid <= 1'b0;
+    end else begin
+      order_out_valid <= order_in_valid;
+      page_end_out_valid <= page_end_in_valid || (|lane_page_end);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    order_out_lane <= order_in_lane;
+    page_end_out_lane <= (|lane_page_end) ? local_end_lane : page_end_in_lane;
   end
 
   skid_buffer #(.WIDTH(130)) u_page_slice (
