@@ -106,13 +106,16 @@ if {$top_mode eq "shift"} {
 # RESETS
 # Each reset is asserted asynchronously and released through a synchronizer of its own clock; in test modes
 # the reset pins drive the registers directly and are timed as data.
-# Assertion passes the synchronizer's clear and reaches the synchronous resets as data; a reset is held for
-# at least four core cycles, so each path gets three.
+# Assertion passes each pocket's synchronizer clear and reaches the synchronous resets as data. The core
+# reset pin gets one cycle, so that the pockets see its edges at most one clock edge apart, which the
+# five-cycle minimum reset allows for; the AXI4-Lite reset, held for at least four of its cycles, gets three
+# core cycles.
 if {$top_mode in {shift capture}} {
   set_input_delay {*}$core_side -max [expr {0.5 * $clk_period}] [get_ports {rst_n axil_rst_n}]
   set_input_delay {*}$core_side -min 0 [get_ports {rst_n axil_rst_n}]
 } else {
-  set_max_delay -ignore_clock_latency [expr {3 * $clk_period}] -from [get_ports {rst_n axil_rst_n}]
+  set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+  set_max_delay -ignore_clock_latency [expr {3 * $clk_period}] -from [get_ports axil_rst_n]
   set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 }
 # trst_n clears the TAP at once, with tck stopped if need be.
