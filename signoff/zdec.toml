@@ -54,6 +54,72 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Shift and capture: the stream, register and TAP ports keep their functional budgets, because the tester
+# drives them from the same pins.
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.65]
+output_ns = [0.0, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "tms"
+modes = ["shift", "capture"]
+input_ns = [0.0, 8.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "tdi"
+modes = ["shift", "capture"]
+input_ns = [0.0, 8.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "tdo"
+modes = ["shift", "capture"]
+output_ns = [0.0, 8.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Resets in shift and capture drive the registers directly and are timed as data, in half a core cycle.
+[[timing.port]]
+name = "*rst_n"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["capture"]
+input_ns = [0.0, 0.625]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Clock, reset and test pins: the driver alone
+[[timing.port]]
+name = "*"
+modes = ["func", "shift", "capture", "bist", "tap"]
+driver = "BUFx2_ASAP7_75t_R"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -114,8 +114,11 @@ if {$top_mode in {shift capture}} {
   set_input_delay {*}$core_side -max [expr {0.5 * $clk_period}] [get_ports {rst_n axil_rst_n}]
   set_input_delay {*}$core_side -min 0 [get_ports {rst_n axil_rst_n}]
 } else {
-  set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
-  set_max_delay -ignore_clock_latency [expr {3 * $clk_period}] -from [get_ports axil_rst_n]
+  # Both bounds end at registers. The pins reach the stream and register outputs only through each
+  # synchronizer's test-mode bypass, which synthesis merges into the output gates so that case analysis on
+  # test_mode no longer cuts it.
+  set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] -to [all_registers]
+  set_max_delay -ignore_clock_latency [expr {3 * $clk_period}] -from [get_ports axil_rst_n] -to [all_registers]
   set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 }
 # trst_n clears the TAP at once, with tck stopped if need be.

@@ -1,17 +1,40 @@
 # PIN SIDES
-# Stream input on the west edge and output on the east, both centred on the spine. Registers, TAP and
-# scan outputs on the south, gathered round the channel between the second and third lane columns, which
-# leads to the middle pocket; clk and rst_n in that channel's mouth at the centre. Scan control and scan
-# inputs on the north.
+# Stream input on the west edge and output on the east, both centred on the spine. Registers, TAP, clk
+# and rst_n on the south, centred on the channel east of the middle pocket's lanes, which leads to that
+# pocket, with clk and rst_n in the channel's mouth and the scan outputs east of them. Scan control and
+# scan inputs on the north, over the same channel.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
 set width [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
 set lane [[ord::get_db] findMaster zdec_lane]
+set lane_width [expr {double([$lane getWidth]) / $dbu}]
 set lane_height [expr {double([$lane getHeight]) / $dbu}]
 set spine_y [expr {$::env(LANE_MARGIN) + $lane_height + $::env(LANE_CHANNEL) / 2.0}]
-set centre_x [expr {$width / 2}]
+
+# MIDDLE CHANNEL
+# Columns stand on the pitch that lanes.tcl uses, so the channel is found from the number of lanes.
+set lanes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "zdec_lane"} {
+    incr lanes
+  }
+}
+if {$lanes == 0} {
+  error "pins: no zdec_lane instance"
+}
+set columns [expr {($lanes + 1) / 2}]
+set middle [expr {($columns - 1) / 2}]
+set grid 0.576
+set column_pitch [expr {floor(($lane_width + $::env(LANE_CHANNEL)) / $grid + 1e-6) * $grid}]
+set first_x [expr {ceil($::env(LANE_MARGIN) / $grid - 1e-6) * $grid}]
+if {$columns > 1} {
+  set centre_x [expr {$first_x + $middle * $column_pitch + ($lane_width + $column_pitch) / 2}]
+} else {
+  set centre_x [expr {$first_x + $lane_width / 2}]
+}
+puts [format "pins: %d lanes in %d columns, south pins centred at x = %.3f" $lanes $columns $centre_x]
 
 set sides {west {} east {} south {} north {} centre {}}
 foreach term [$block getBTerms] {
@@ -50,7 +73,11 @@ proc spread_pins {names edge layers low high} {
 
 spread_pins [dict get $sides west] west {M4 M6} [expr {$spine_y - 40}] [expr {$spine_y + 40}]
 spread_pins [dict get $sides east] east {M4 M6} [expr {$spine_y - 40}] [expr {$spine_y + 40}]
-spread_pins [dict get $sides south] south {M3 M5} [expr {$centre_x - 42}] [expr {$centre_x - 2}]
-spread_pins [dict get $sides scan_out] south {M3 M5} [expr {$centre_x + 2}] [expr {$centre_x + 30}]
+# The register and TAP pins take both sides of clk and rst_n, so that they are centred on the channel.
+set south [lsort -dictionary [dict get $sides south]]
+set half [expr {[llength $south] / 2}]
+spread_pins [lrange $south 0 [expr {$half - 1}]] south {M3 M5} [expr {$centre_x - 22}] [expr {$centre_x - 2}]
+spread_pins [lrange $south $half end] south {M3 M5} [expr {$centre_x + 2}] [expr {$centre_x + 22}]
 spread_pins [dict get $sides centre] south {M5 M5} [expr {$centre_x - 2}] [expr {$centre_x + 2}]
+spread_pins [dict get $sides scan_out] south {M3 M5} [expr {$centre_x + 24}] [expr {$centre_x + 52}]
 spread_pins [dict get $sides north] north {M3 M5} [expr {$centre_x - 15}] [expr {$centre_x + 15}]

@@ -2,25 +2,31 @@ source [file join [file dirname [info script]] cover.tcl]
 cover_lanes
 
 # POCKETS
-# Pocket p is the space between the notches of lanes 2p and 2p+1, spine channel included. Each holds its
-# spine stage and both lane stages; the west pocket also holds the dispatcher, the east pocket the collector,
-# and pocket 1, next to the south pins, the registers, TAP, BIST sequencer and reset synchronizers.
-# Registers keep their module's name after synthesis; the gates between them join a pocket below.
+# Pocket p is the space between the notches of lanes 2p and 2p+1, spine channel included, so there is one
+# for every lane of the lower row. Each holds its spine stage, with that pocket's reset synchronizer, and
+# both lane stages. The west pocket also holds the dispatcher and the east pocket the collector with its
+# order FIFO. The middle pocket, next to the south pins, holds the registers, TAP, BIST sequencer and the
+# AXI4-Lite reset synchronizer. Registers keep their module's name after synthesis; the gates between
+# them join a pocket below.
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDefUnits]
 set notch_x [[$db findMaster zdec_lane_arm] getWidth]
 set notch_y [[$db findMaster zdec_lane_bar] getHeight]
 set lane_width [[$db findMaster zdec_lane] getWidth]
 set lane_height [[$db findMaster zdec_lane] getHeight]
 # The rows stop 1 um short of each lane.
-set halo [expr {[$block getDefUnits]}]
+set halo $dbu
 
-set members {
-  0 {u_dispatch}
-  1 {u_regs u_tap u_mbist u_event_count u_core_reset u_axil_reset}
-  2 {}
-  3 {u_collect}
+set lane_numbers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "zdec_lane_bar"} {
+    regexp {g_lane\\?\[(\d+)\\?\]} [$inst getName] -> lane
+    lappend lane_numbers $lane
+  }
 }
+
+set members {}
 set groups {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "zdec_lane_bar" || [$inst getOrient] ne "R0"} {
@@ -32,16 +38,34 @@ foreach inst [$block getInsts] {
   set x1 [expr {[$box xMin] + $notch_x + $halo}]
   set y1 [expr {[$box yMin] + $notch_y + $halo}]
   set x2 [expr {[$box xMin] + $lane_width - $halo}]
-  set y2 [expr {[$box yMin] + 2 * $lane_height + round($::env(LANE_CHANNEL) * [$block getDefUnits]) - $notch_y - $halo}]
+  set y2 [expr {[$box yMin] + 2 * $lane_height + round($::env(LANE_CHANNEL) * $dbu) - $notch_y - $halo}]
   set region [odb::dbRegion_create $block pocket_$pocket]
   odb::dbBox_create $region $x1 $y1 $x2 $y2
   $region setRegionType INCLUSIVE
   dict set groups $pocket [odb::dbGroup_create $region pocket_$pocket]
-  dict lappend members $pocket g_pocket\[$pocket\].u_spine_stage g_lane\[$lane\].g_present.u_lane_stage \
-    g_lane\[[expr {$lane + 1}]\].g_present.u_lane_stage
+  dict lappend members $pocket g_pocket\[$pocket\].u_spine_stage g_lane\[$lane\].g_present.u_lane_stage
+  if {[expr {$lane + 1}] in $lane_numbers} {
+    dict lappend members $pocket g_lane\[[expr {$lane + 1}]\].g_present.u_lane_stage
+  }
 }
 
+set pockets [dict size $groups]
+if {$pockets == 0} {
+  error "pockets: no lane in the lower row"
+}
+set columns [lsort -integer -unique [lmap lane $lane_numbers {expr {$lane / 2}}]]
+if {$columns ne [lsort -integer [dict keys $groups]] || [lindex $columns end] != $pockets - 1} {
+  error "pockets: lanes [lsort -integer $lane_numbers] do not fill columns 0 to [expr {$pockets - 1}]"
+}
+set middle [expr {($pockets - 1) / 2}]
+dict lappend members 0 u_dispatch
+dict lappend members $middle u_regs u_tap u_mbist u_event_count u_axil_reset
+dict lappend members [expr {$pockets - 1}] u_collect
+puts "pockets: $pockets pockets, dispatcher in 0, registers in $middle, collector in [expr {$pockets - 1}]"
+
+# A unit that matches no cell has been renamed or lost in synthesis, and would be left to float.
 set placed_in {}
+set matched {}
 foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
   dict for {pocket prefixes} $members {
@@ -49,8 +73,17 @@ foreach inst [$block getInsts] {
       if {[string first "$prefix." $name] == 0} {
         [dict get $groups $pocket] addInst $inst
         dict incr placed_in $pocket
+        dict incr matched $prefix
       }
     }
+  }
+}
+dict for {pocket prefixes} $members {
+  foreach prefix $prefixes {
+    if {![dict exists $matched $prefix]} {
+      error "pockets: no cell of $prefix for pocket $pocket"
+    }
+    puts "pockets: pocket $pocket takes [dict get $matched $prefix] cells of $prefix"
   }
 }
 

@@ -9,7 +9,7 @@ TOP_FILES := $(filter-out rtl/lane/%,$(TOP_RTL))
 TOP_RESULTS = $(TOP_WORK)/orfs/results/asap7/zdec/base
 TOP_TIMING_SDC ?= constraints/zdec/func.sdc
 
-.PHONY: lane-views top-netlist top-place top-timing top-route-trial top-check top-image
+.PHONY: lane-views top-netlist top-place top-timing top-route-trial top-check top-image top-early
 lane-views: $(LANE_VIEWS)/zdec_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEWS)/zdec_lane_$(corner).lib)
 top-netlist: $(TOP_WORK)/netlist/synth.v
 top-place: $(TOP_WORK)/place/zdec.def
@@ -54,6 +54,10 @@ top-check: $(TOP_WORK)/place/zdec.def
 	if python3 scripts/check_top_placement.py --def $(TOP_WORK)/place/bad_layout.def \
 	  --lane-lef $(LANE_VIEWS)/zdec_lane.lef --notch $(LANE_VIEWS)/zdec_lane.notch \
 	  $(TOP_CELL_LEFS:%=--cell-lef %); then echo "check_top_placement passed a bad layout"; exit 1; fi
+
+# EARLY SIGN-OFF
+top-early: $(TOP_WORK)/place/zdec.def
+	signoff run signoff/zdec.toml --early $< --out $(BUILD)/signoff/zdec.early
 
 # PICTURE
 # Supply wires are left out of the picture's copy of the DEF, so that the cells show.
