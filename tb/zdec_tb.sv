@@ -9,7 +9,7 @@ module zdec_tb;
   localparam int OUT_LINES = 65536;
   localparam int MAX_FRAMES = 512;
   localparam int PAGE_BEATS = 256;
-  localparam int CORE_RESET_MIN = 5;        // rst_n, core clock cycles
+  localparam int CORE_RESET_MIN = 8;        // rst_n, core clock cycles
   localparam int AXIL_RESET_MIN = 4;        // axil_rst_n, AXI4-Lite clock cycles
   localparam real TAP_RESET_MIN_NS = 20.0;  // trst_n
   localparam int STALL_LIMIT = 40000;       // cycles without an output beat while a page is owed

@@ -106,10 +106,9 @@ if {$top_mode eq "shift"} {
 # RESETS
 # Each reset is asserted asynchronously and released through a synchronizer of its own clock; in test modes
 # the reset pins drive the registers directly and are timed as data.
-# Assertion passes each pocket's synchronizer clear and reaches the synchronous resets as data. The core
-# reset pin gets one cycle, so that the pockets see its edges at most one clock edge apart, which the
-# five-cycle minimum reset allows for; the AXI4-Lite reset, held for at least four of its cycles, gets three
-# core cycles.
+# Assertion passes each pocket's synchronizer clear and reaches the synchronous resets as data. Both pins get
+# three core cycles, so the pockets may see an edge up to three cycles apart; the specification's minimum
+# core reset of eight cycles allows for that.
 if {$top_mode in {shift capture}} {
   set_input_delay {*}$core_side -max [expr {0.5 * $clk_period}] [get_ports {rst_n axil_rst_n}]
   set_input_delay {*}$core_side -min 0 [get_ports {rst_n axil_rst_n}]
@@ -117,7 +116,7 @@ if {$top_mode in {shift capture}} {
   # Both bounds end at registers. The pins reach the stream and register outputs only through each
   # synchronizer's test-mode bypass, which synthesis merges into the output gates so that case analysis on
   # test_mode no longer cuts it.
-  set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] -to [all_registers]
+  set_max_delay -ignore_clock_latency [expr {3 * $clk_period}] -from [get_ports rst_n] -to [all_registers]
   set_max_delay -ignore_clock_latency [expr {3 * $clk_period}] -from [get_ports axil_rst_n] -to [all_registers]
   set_false_path -hold -from [get_ports {rst_n axil_rst_n}]
 }
