@@ -49,4 +49,39 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
      - n/a
      - 10,037 cells, 1,534 um2
 
-Records: ``trial_netlist.rst`` (L1, L2, T1 and the choice of ``LANES``).
+   * - L3
+     - a109fa7
+     - lane
+     - GDS, sign-off (extracted, all corners and modes)
+     - +61.0
+     - 0
+     - +11.7 (FF)
+     - 0 over track capacity
+     - 0
+     - 58,076 placed cells, 192.78 um square
+   * - L4
+     - 8b123bd
+     - lane
+     - detailed placement, with scan (RTL timing fixes)
+     - +95.0
+     - 0
+     - not run
+     - not run
+     - not run
+     - 51,455 cells synthesized
+   * - T2
+     - eeb0922
+     - top, six lanes
+     - detailed placement, lanes from L3's views
+     - 0 (worst core-clock path +25.0)
+     - 0
+     - +52.0
+     - 5 edges in a global-route trial
+     - not run
+     - 10,661 top cells, 27,897 instances, die 620.2 x 417.4 um
+
+L3 and L4 carry the same RTL: L3 is the routed and signed-off run of it. T2 is timed at SS with ideal
+clocks and placement parasitics.
+
+Records: ``trial_netlist.rst`` (L1, L2, T1 and the choice of ``LANES``), ``lane_signoff.rst`` (L3),
+``top_placement.rst`` (T2).

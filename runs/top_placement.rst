@@ -1,0 +1,85 @@
+Top placement at six lanes
+==========================
+
+Run T2 places the top (commit eeb0922) with the six lanes as hardened blocks, from the views of the routed
+lane (L3). The die is 620.2 x 417.4 um: three columns of two lanes, the upper row mirrored, 9.87 um plain
+channels and a 9.98 um spine channel. The three pockets are 63.4 x 136.7 um.
+
+During placement each lane stands in as the full-width south bar of its L plus a physical-only arm over the
+rest, so that rows, taps and the top's cells reach the notches; the real lane returns after detailed
+placement. Registers go to their pocket by module, and a gate joins a pocket only if all its grouped
+neighbours are there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pocket
+     - Cells grouped
+     - Units
+   * - 0 (west)
+     - 3,010
+     - dispatcher, spine stage 0, lane stages 0 and 1
+   * - 1 (middle)
+     - 4,378
+     - registers, TAP, BIST sequencer, event counts, AXI4-Lite reset synchronizer, spine stage 1, lane
+       stages 2 and 3
+   * - 2 (east)
+     - 2,695
+     - collector with the order FIFO, spine stage 2, lane stages 4 and 5
+
+Timing
+------
+
+The first placement at six lanes missed by 218.6 ps, and an earlier one at eight lanes by 643 ps. At eight
+lanes the cause was registers missing on cross-die paths (the dispatcher's outstanding counts fed from the
+collector, the BIST status gather, the central core reset); the top RTL now registers each of them once
+per pocket and gives every pocket its own reset synchronizer. At six lanes the remaining miss came from the
+reset pin::
+
+   Startpoint: rst_n (input port)
+   Endpoint: u_dispatch.upper_half$_DFFE_PP_
+                               -390.2   slack (VIOLATED)
+
+Synthesis merges each synchronizer's test-mode bypass into the gates behind it, so case analysis no longer
+cuts the pin's path to the registers. The reset bounds now end at registers and give three core cycles, and
+the minimum core reset grows to eight cycles to cover that skew between pockets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Reset bound
+     - WNS (ps)
+     - TNS (ps)
+   * - eight lanes, before the RTL registers
+     - one cycle
+     - -643
+     - -1,574
+   * - six lanes
+     - one cycle
+     - -218.6
+     - -240.2
+   * - six lanes
+     - one cycle, ending at registers
+     - -390.2
+     - -3,702
+   * - six lanes (T2)
+     - three cycles, ending at registers
+     - 0 (worst core-clock path +25.0)
+     - 0
+
+Checks
+------
+
+- The top's own placement check passes (27,781 top instances, 458 pins; every unit in its pocket, no top
+  cell on a lane's L, pins on their sides) and fails on a layout with one lane-stage register moved onto a
+  lane.
+- OpenROAD's check_placement with the real lanes in place reports 6,129 overlaps and 3,315 padding faults,
+  all of them top cells in the notches, which it reads as part of the lane's rectangle. This item stands in
+  signoff/pending; the own check stands in for it.
+- The early sign-off run on the placed top passes lock, placement (taps), sdc (49 items), constrained and
+  exceptions.
+
+Not run: clock tree, routing, top scan stitching, the whole sign-off run. A global-route trial left 5
+overflowing edges at the upper lanes' notch edges, and 12 pins were above the 320 ps slew limit before
+repair.
