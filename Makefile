@@ -61,10 +61,21 @@ lane-early: $(BUILD)/zdec_lane/place/zdec_lane.def
 	signoff run signoff/zdec_lane.toml --early $< --out $(BUILD)/signoff/zdec_lane.early
 
 # CI
+# The two levels' bench and mutant runs go beside the lane flow. The top is checked early on its
+# synthesized netlist, with the lane's views taken from the placed lane.
+CI_LOGS = $(BUILD)/ci
 ci:
-	signoff run signoff/zdec_lane.toml --only lock,design,bench --out $(BUILD)/signoff/ci_lane
-	signoff run signoff/zdec.toml --only lock,design,bench --out $(BUILD)/signoff/ci_top
-	$(MAKE) lane-place check-floorplan lane-checks lane-eq lane-early
+	mkdir -p $(CI_LOGS)
+	@status=0; \
+	signoff run signoff/zdec_lane.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_lane > $(CI_LOGS)/lane.log 2>&1 & lane=$$!; \
+	signoff run signoff/zdec.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top > $(CI_LOGS)/top.log 2>&1 & top=$$!; \
+	$(MAKE) lane-place check-floorplan lane-checks lane-eq lane-early || status=1; \
+	$(MAKE) lane-views top-netlist LANE_ODB=$(LANE_RESULTS)/3_place.odb || status=1; \
+	signoff run signoff/zdec.toml --early $(BUILD)/zdec/netlist/synth.v --out $(BUILD)/signoff/zdec.early || status=1; \
+	wait $$lane || status=1; \
+	wait $$top || status=1; \
+	tail -3 $(CI_LOGS)/lane.log $(CI_LOGS)/top.log; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/zdec_lane $(BUILD)/zdec
