@@ -152,7 +152,7 @@ Changes after the review
 ------------------------
 
 The design as built departs from the reviewed plan in the ways below. Each is described in the
-specification. These changes have not yet had a review round of their own.
+specification. None of these changes has had a review of its own.
 
 .. list-table::
    :header-rows: 1
@@ -178,3 +178,23 @@ specification. These changes have not yet had a review round of their own.
      - The ring writes whole words, so a resident block must leave the word that holds the tail. This opens
        the weakness noted under finding 4.
      - lane ``malformed`` and the ``bigblock`` cases
+   * - The core reset has a synchronizer in every pocket's spine stage, and only the AXI4-Lite reset
+       synchronizer stays in the middle pocket. The pin has three core periods to every synchronizer,
+       and the minimum core reset is 8 cycles.
+     - The central synchronizer's reset had to reach every pocket across the die in one cycle, which the
+       placed trial missed by up to 560 ps. A one-period bound from the pin to the synchronizers was then
+       missed by 390 ps in the placed top. With three periods the pockets can see the pin up to four edges
+       apart, which the longer reset covers.
+     - message model (pockets reset in either order), top ``core_reset``, ``resets_together``,
+       ``reset_phase``
+   * - Page ends are sent by the lane's pocket as the page's last beat leaves the lane and registered in
+       each pocket on their way west. Order entries are registered in each pocket on their way east. A
+       lane's count is held until its page has left the lane.
+     - The page end from the collector and the order FIFO's head beside the dispatcher each crossed the die
+       in one cycle, like the reset. One register a pocket splits both paths into pocket-to-pocket hops.
+     - message and pipeline models, top ``order``, ``workload``
+   * - The order FIFO sits in the collector, with room for ``2 * LANES + 1`` entries or more (16 at six
+       lanes) and no full stall.
+     - Counts now fall before a page is collected, so the FIFO can hold one entry more than two a lane.
+       Next to its reader the head and the pop stay inside one pocket.
+     - message model (entries exceed the counts by at most one), pipeline model (FIFO bound), top ``order``

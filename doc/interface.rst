@@ -206,13 +206,13 @@ Ports of zdec
      - scan shift, opens every clock gate
    * - ``scan_in``
      - in
-     - 36
+     - 28
      - ``clk``
      -
-     - eight chains through each pocket's facing lane pair and four through the top
+     - eight chains through each pocket's facing lane pair and four through the top (``4 * LANES + 4``)
    * - ``scan_out``
      - out
-     - 36
+     - 28
      - ``clk``
      -
      - chain outputs, in the order of ``scan_in``
@@ -387,8 +387,9 @@ and changes nothing.
      - STATUS
      - RO
      - 0x0000_0000
-     - ``[7:0]`` lane busy, set while the lane has frames outstanding (sent, with the page not yet past the
-       collector) or a frame is being sent to it. ``[15:8]`` lane held for BIST. Bits of lanes at or above
+     - ``[7:0]`` lane busy, set while the lane has frames outstanding or a frame is being sent to it. A frame
+       is outstanding from its start until its page has left the lane and the page end has reached the
+       dispatcher, 1 to 3 core cycles later. ``[15:8]`` lane held for BIST. Bits of lanes at or above
        ``LANES`` read 0.
    * - 0x010
      - FRAMES
@@ -513,8 +514,7 @@ Where requests meet
        pages stay in order. If every enabled lane is masked, frames wait.
    * - BIST request while a frame is chosen for a masked lane but not started
      - A choice registered before the lane is held can still start the frame there. The lane's run then
-       waits until that frame's page has passed the collector. Otherwise the frame goes to the next free
-       lane.
+       waits until that frame's page has left the lane. Otherwise the frame goes to the next free lane.
    * - CONTROL disabling a lane that holds frames
      - Its frames finish and their pages return in order. It takes no new frame.
    * - write and read of one register in one cycle
@@ -522,8 +522,10 @@ Where requests meet
        returns the old value. A later one returns the new value.
    * - core reset during a transfer
      - A frame partly taken is dropped. A page partly sent ends without ``tlast``. Every frame taken whose
-       page has not been sent completely is lost, and FRAMES and PAGES stay as counted. After the reset the
-       next beat taken on ``s_axis`` starts a frame, and the first page sent is that frame's.
+       page has not been sent completely is lost, and FRAMES and PAGES stay as counted. The two stream
+       ports can enter and leave the reset up to four core edges apart, so a page can still complete on
+       ``m_axis`` after ``s_axis_tready`` has fallen. After the reset the next beat taken on ``s_axis``
+       starts a frame, and the first page sent is that frame's.
    * - core reset alone
      - Frames and pages in flight are discarded, and any BIST run is aborted. Registers, counters and the TAP
        keep their values.
@@ -542,8 +544,9 @@ Where requests meet
    * - BIST request falling before done (lane)
      - The run completes without ``bist_done``. The lane takes frames once the run has ended.
    * - first access after the core reset
-     - ``s_axis_tready`` rises at the third ``clk`` edge after ``rst_n`` rises. A beat offered earlier waits
-       and is then taken. The first frame goes to the lowest enabled lane.
+     - ``s_axis_tready`` rises at the seventh ``clk`` edge after the rise of ``rst_n`` reaches the west
+       pocket's synchronizer (the dispatcher leaves reset four edges after its pocket), which the pin may take up to three core periods to do. A beat offered earlier
+       waits and is then taken. The first frame goes to the lowest enabled lane.
    * - first access after the AXI4-Lite reset
      - The ready outputs rise at the second ``axil_clk`` edge after ``axil_rst_n`` rises. A request offered
        earlier waits, then completes with the reset values.

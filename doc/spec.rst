@@ -13,9 +13,10 @@ Design and data flow
 --------------------
 
 A frame enters on ``s_axis`` and passes the dispatcher's 128-to-64-bit gearbox. The dispatcher picks the
-next free enabled lane round robin, writes the lane number into the 16-entry order FIFO, and sends the whole
-frame to that lane before it starts the next one. The frame travels east on the shared 64-bit input bus of
-the spine, which is registered in every pocket, and enters the lane.
+next free enabled lane round robin and sends the whole frame to that lane before it starts the next one.
+The frame travels east on the shared 64-bit input bus of the spine, which is registered in every pocket,
+and enters the lane. The lane number travels east beside it, one register a pocket, to the order FIFO in
+the collector.
 
 Inside the lane the frame is written into a 4 KB ring. The parse unit reads the headers and issues one job
 for each block. The Huffman unit decodes the block's literals into the literal ring, the sequence unit
@@ -23,9 +24,10 @@ decodes its sequences, and the copy unit merges literals and matches into the pa
 ends the copy unit drains the 4,096-byte page as 256 beats of 128 bits.
 
 The collector reads the lane number at the head of the order FIFO and grants that lane. Only then may the
-lane's beats enter the shared 128-bit output bus. The collector forwards the 256 beats to ``m_axis`` with
-``tlast`` on the last beat and the error flag in ``tuser``, then pops the entry and grants the lane of the next
-one.
+lane's beats enter the shared 128-bit output bus. When the page's last beat leaves the lane, the lane's
+pocket sends a page end west to the dispatcher, which then counts one frame fewer on the lane. The
+collector forwards the 256 beats to ``m_axis`` with ``tlast`` on the last beat and the error flag in
+``tuser``, then pops the entry and grants the lane of the next one.
 
 Levels and names
 ----------------
@@ -56,16 +58,18 @@ and the trial's area is given under Sizes. Every lane table and SRAM is at full 
      - Work
    * - dispatcher
      - ``zdec_dispatch``
-     - input slice, gearbox, lane choice, frame send, count of frames outstanding per lane
+     - input slice, gearbox, lane choice, frame send, count of frames outstanding per lane, order entries
    * - order FIFO
      - ``zdec_order_fifo``
-     - 16 lane numbers, one for each frame sent and not yet collected
+     - inside the collector, one lane number for each frame whose entry has arrived and whose page has not
+       yet passed the collector
    * - collector
      - ``zdec_collect``
      - chooses the head lane, forwards its page, counts page events
    * - spine
      - ``zdec_spine_stage``
-     - one per pocket: frame bus slice and routing, page bus merge and slice, admission of the granted lane
+     - one per pocket: core reset synchronizer, frame bus slice and routing, page bus merge and slice,
+       admission of the granted lane, order entry and page end registers
    * - lane stage
      - ``zdec_lane_stage``
      - one per lane, in its notch: reset and BIST staging registers
@@ -147,10 +151,13 @@ Resets
 ~~~~~~
 
 Each clock has its own active-low reset. ``rst_n`` and ``axil_rst_n`` assert asynchronously and release
-through a two-stage ``reset_sync`` of their own clock. The registers behind them use a synchronous reset,
-because the ASAP7 scan flops have no asynchronous one. ``trst_n`` resets the TAP controller, the
-instruction register, the BIST request and mask and ``tdo`` directly and asynchronously. These flops are
-kept off the scan chains, so the pin needs no release synchronizer and no ``tck`` edge is lost after it.
+through a two-stage ``reset_sync`` of their own clock. The core reset has one synchronizer in every pocket's
+spine stage (``u_reset``), which resets that pocket's units and lane stages, so that the synchronized reset
+reaches its registers over a short path. The AXI4-Lite reset has one, in the middle pocket. The registers
+behind them use a synchronous reset, because the ASAP7 scan flops have no asynchronous one. ``trst_n``
+resets the TAP controller, the instruction register, the BIST request and mask and ``tdo`` directly and
+asynchronously. These flops are kept off the scan chains, so the pin needs no release synchronizer and no
+``tck`` edge is lost after it.
 In ``test_mode`` each synchronizer passes its pin straight through, so the tester controls the reset.
 
 Every ready and valid of a port is low while the logic behind it is in reset.
@@ -162,17 +169,20 @@ Every ready and valid of a port is low while the logic behind it is in reset.
 - A TAP reset alone puts the TAP in Test-Logic-Reset and drops the BIST request. A BIST run already going
   finishes, and the lane then returns to service.
 
-The core reset reaches the top's logic from the synchronizer and reaches each lane through two registers,
-the lane stage register in the notch and the lane's own input register (``rst_n_q``). Counting rising edges
-of ``clk`` from the assertion, the top clears at edge 1 and a lane at edge 3. If ``rst_n`` is low at ``L``
-rising edges, the synchronizer holds the top in reset up to edge ``L + 2``. The protocol model below shows
-that the top must not run again before every lane has cleared. With ``k`` registers between the
-synchronizer and the lane's logic a lane clears at edge ``k + 1``, so ``L + 2 >= k + 1``, which is
-``L >= k - 1``. Every control register, skid buffer and handshake behind the reset clears in one edge, and
-the lanes' clock gates open while ``rst_n_q`` is low. We leave room for two more registers on the lane's
-reset path at placement, so ``k`` is at most 4 and ``L`` at least 3. Because the pin is asynchronous, a
-pulse that begins or ends on an edge can meet one edge fewer than its length in cycles, so the minimum
-length is ``L + 1``, which is 4 cycles.
+The core reset reaches a pocket's top logic from the pocket's synchronizer and reaches each lane through two
+more registers, the lane stage register in the notch and the lane's own input register (``rst_n_q``). The
+constraints give the pin three core periods to every synchronizer, because one period was missed by 390 ps in
+the placed top. The pockets can therefore see each edge of the pin up to three clock edges apart, and because
+the bound ignores clock latency, the skew between the pockets' clocks can add a fourth, so the spread is
+``s = 4`` edges. Counting rising edges of ``clk`` from the first pocket that sees the assertion, every pocket
+clears by edge ``s + 1``. With ``k`` registers between the synchronizer and the lane's logic, the last lane
+clears at edge ``s + 1 + k``. If every pocket sees ``rst_n`` low at ``L`` rising edges or more, the first
+pocket to release is held in reset up to edge ``L + 2``. The protocol model below shows that no pocket may run
+again before every lane has cleared, so ``L + 2 >= s + 1 + k``, which is ``L >= s + k - 1``. Every control
+register, skid buffer and handshake behind the reset clears in one edge, and the lanes' clock gates open while
+``rst_n_q`` is low. We leave room for two more registers on the lane's reset path at placement, so ``k`` is at
+most 4 and ``L`` at least 7. Because the pin is asynchronous, a pulse that begins or ends on an edge can meet
+one edge fewer than its length in cycles, so the minimum length is ``L + 1``, which is 8 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -181,12 +191,13 @@ length is ``L + 1``, which is 4 cycles.
      - Minimum length
      - Derivation
    * - ``rst_n``
-     - 4 ``clk`` cycles, ``clk`` running
-     - ``L >= k - 1`` edges with ``k`` at 2 now and at most 4, and one cycle more for an asynchronous edge
+     - 8 ``clk`` cycles, ``clk`` running
+     - ``L >= s + k - 1`` edges with ``s`` at 4 and ``k`` at 2 now and at most 4, and one cycle more for
+       an asynchronous edge
    * - ``axil_rst_n``
      - 4 ``axil_clk`` cycles, clocks running
-     - the registers and the core-side event counts clear in one edge, and the core reset's rule is kept so
-       that one procedure serves both
+     - the registers and the core-side event counts clear in one edge. Four cycles are the 8 core cycles of
+       the core reset, so that one procedure serves both
    * - ``trst_n``
      - 20 ns (one ``tck`` period)
      - asynchronous, released while ``tms`` is high or ``tck`` is stopped, so that a release near a ``tck``
@@ -195,9 +206,12 @@ length is ``L + 1``, which is 4 cycles.
      - 2 ``clk`` cycles
      - one edge into ``rst_n_q`` and one for the units
 
-The lanes leave reset two cycles after the top. This is harmless, because a frame sent to a lane still in
-reset waits in the spine stage while the lane holds ``in_ready`` low, and a grant for such a lane is held in
-its spine stage.
+The pockets leave reset up to ``s`` edges apart, and each lane two cycles after its pocket. This is
+harmless. A frame sent to a lane still in reset waits in the spine stage while the lane holds ``in_ready``
+low, and a grant for such a lane is held in its spine stage. The dispatcher leaves reset four edges after its own
+pocket, so its first order entry is registered in the next pocket at the ninth edge after the west pocket's
+release, four edges after that pocket is running even at the full skew, and a frame beat offered earlier
+waits for the next pocket's ready. Grants and page ends follow later still.
 
 Ordering protocol
 -----------------
@@ -209,19 +223,24 @@ the protocol models and are binding on the top RTL.
 Dispatcher
 ~~~~~~~~~~
 
-- The dispatcher counts the frames outstanding on each lane, those it has started there whose page has not
-  yet passed the collector. A lane is free when its count is below 2, it is enabled in CONTROL
-  and it is not held for BIST. The lane's ``in_ready`` is never used to choose a lane.
+- The dispatcher counts the frames outstanding on each lane, those it has started there whose page end has
+  not yet arrived. A lane is free when its count is below 2, it is enabled in CONTROL and it is not held for
+  BIST. The lane's ``in_ready`` is never used to choose a lane.
 - The choice is registered (select). The frame starts in a later cycle (commit), once the previous frame's
-  last beat has gone out. The count, the order FIFO and the round-robin pointer are written at the commit.
+  last beat has gone out. The count and the round-robin pointer are written at the commit, and the order
+  entry (the lane number) is registered and sent east.
   The choice is made again in every cycle without a commit, so a lane that is disabled or held drops out of
   it one cycle later. A choice registered just before that can still start its frame on the lane.
 - No select is made in a commit cycle. The choice register drops for one cycle after each frame start, so
   every choice reads a table that includes the previous start. This costs a cycle only between frames of one
   64-bit beat.
 - Each count has one update a cycle, its old value plus the start minus the page end, so a start and a page
-  end for the same lane in one cycle both count. The page end reaches the count one cycle after the
-  collector's last beat, which only delays a choice.
+  end for the same lane in one cycle both count.
+- The page end is sent by the lane's pocket in the cycle in which the page's last beat leaves the lane, and
+  it is registered in that pocket and in each pocket west of it. For a lane in pocket ``p`` (pocket 0 is the
+  west pocket) the count falls ``p + 1`` edges after the edge at which the last beat leaves, 1 to 3 at six
+  lanes. The count never drops before the lane has let the frame go, and the delay only postpones a
+  choice.
 - A ``tlast`` beat whose ``tkeep`` has no byte above byte 7 goes to the lane as one 64-bit beat, every other
   beat as two.
 
@@ -229,14 +248,26 @@ Collector and spine
 ~~~~~~~~~~~~~~~~~~~
 
 - The spine carries a 73-bit frame bus (64 data bits, 8 keep bits and last) with one valid per lane and a
-  shared ready, a 130-bit page bus (128 data bits, error and last) with one valid and one ready, and one
-  grant line per lane. Both buses are registered in every pocket and the grants once per pocket.
+  shared ready, a 130-bit page bus (128 data bits, error and last) with one valid and one ready, one grant
+  line per lane, and two 4-bit fields of a valid and a lane number, the order entries going east and the
+  page ends going west. Both buses are registered in every pocket, and the grants, order entries and page
+  ends once per pocket. The last three never stall.
 - The collector grants the lane at the head of the order FIFO with a one-cycle pulse, one per page, sent
   west along the spine. The lane's spine stage holds the grant and admits that lane's beats onto the page bus
   until it passes the beat with ``out_last``, then clears it.
+- An order entry is in the FIFO ``POCKETS + 1`` edges after the edge of its frame start, 4 at six lanes
+  (the dispatcher's register, one in each pocket and the FIFO's own), and the collector grants a head only
+  once its entry is in the FIFO.
 - The head entry stays in the order FIFO until its page's 256th beat has passed the collector. It is popped
-  then, and the collector grants the next head only after that, so at most one grant is in flight and only
-  the granted lane is ever on the bus. A lane that is not granted keeps its beats in its own output slice.
+  then, and the collector grants the next head one cycle later, when the FIFO shows it. So at most one grant
+  is in flight and only the granted lane is ever on the bus. A lane that is not granted keeps its beats in its
+  own output slice.
+- Only the granted page can have left its lane before it is collected, so the FIFO holds at most two entries
+  for each lane and one more, ``2 * LANES + 1``. Its depth is the next power of two, 16 at six lanes, and it
+  has no full stall. An entry still on its way is counted in its lane but not yet in the FIFO.
+- Two page ends never meet in a pocket. A page end reaches the dispatcher within ``POCKETS`` edges, and the
+  next one follows at least 256 cycles later, because the next page is granted only after this one has
+  passed the collector.
 - The collector ends a page by its beat count and checks the lane's ``out_last`` against it.
 - A level copied along the spine would not do as the grant, because a stale copy would admit the same lane's
   next page after the current one.
@@ -248,8 +279,11 @@ Lanes and resets
   has left the lane. Frames sent to one lane never interleave.
 - An error page can leave before its frame's ``in_last`` beat has arrived. The lane then drops the rest of
   the frame as it comes, and the dispatcher's count may fall while it is still sending that frame.
-- The spine stages and the input and output slices belong to the top's reset and take nothing while the top
-  is in reset. A lane that has not yet seen the reset cannot leave a stale beat in them.
+- The spine stages and the input and output slices belong to their pocket's reset and take nothing while
+  the pocket is in reset. A lane that has not yet seen the reset cannot leave a stale beat in them.
+- A pocket that has entered reset while another has not yet can see messages from it (a page end, an order
+  entry, a frame beat or a grant). It takes none of them, and the sending pocket clears them when it enters
+  reset, at most ``s`` edges later.
 
 BIST against traffic
 ~~~~~~~~~~~~~~~~~~~~
@@ -258,11 +292,14 @@ BIST against traffic
   whatever CONTROL holds.
 - The sequencer raises a lane's ``bist_start`` only when the dispatcher's count for it is zero and no frame is
   being sent to it and no choice for it is registered. A choice registered as the hold rises can still
-  start its frame there, and the lane's BIST then waits for that frame's page.
+  start its frame there, and the lane's BIST then waits until that frame's page has left the lane.
 - The lane starts its run once it is idle and takes no new frame until ``bist_start`` falls. When the
   request is dropped the lane restarts its rings from empty and returns to service.
 - A lane that is running when the session ends, by the request falling or by a TAP reset, keeps its
   ``bist_start`` and stays held until it reports done.
+- The lane's ``bist_done`` and ``bist_fail`` pass the lane stage and a second register between the pockets
+  before they reach the sequencer, two cycles in all. The status and the fall of ``bist_start`` after a run
+  lag the lane by that much.
 
 Protocol models
 ---------------
@@ -273,21 +310,28 @@ that rule switched off, which must fail with the expected counterexample. It run
 are undefined so the state count stays small.
 
 The message model (``murphi/dispatch_messages.m``) contains the frame beats, the page beats, error pages, the
-collector's choice, memory BIST on lane 0 and one core reset that reaches the top first and each lane later.
-A message that a state does not expect is an error: a second frame interleaved into a lane, the middle of a
-frame a lane never started, a lane chosen twice, a beat from a lane that was not chosen, a page that is not
-the head of the order FIFO, a stale or duplicated page, a wrong error flag or page length, and a BIST run
-started by a request pending across a core reset. It also checks that every frame ends delivered or
-discarded by the reset, that pages leave in frame order, that no run can get stuck, and that from every state
-the system can settle.
+collector's choice, the order entries on their way to the collector, the page ends on their way to the
+dispatcher, memory BIST on lane 0 and one core reset. Each lane has a pocket of its own, lane 0 with the
+dispatcher and lane 1 with the collector. The reset reaches the two pockets in either order and each lane
+after its pocket. A message that a state does not expect is an error: a second frame interleaved into a
+lane, the middle of a frame a lane never started, a lane chosen twice, a beat from a lane that was not
+chosen, a page that is not the head of the order FIFO, a stale or duplicated page, a wrong error flag or
+page length, and a BIST run started by a request pending across a core reset. It also checks that each
+dispatcher count covers the frames its lane holds, that the order entries exceed the counted frames by at
+most one (the bound behind the FIFO depth), that every frame ends delivered or discarded by the reset, that
+pages leave in frame order, that no run can get stuck, and that from every state the system can settle.
 
-The pipeline model (``murphi/dispatch_pipeline.m``) is the dispatcher's select pipeline, one rule a clock
-cycle, with the count table, the order FIFO, the round-robin pointer, the registered page end and the BIST
-gate. Its inputs are free in every cycle: frame arrivals of one or two beats, bus ready, page ends, the
-CONTROL enables and the BIST request. It checks that each count matches the frames outstanding, that the
-order FIFO never overflows, that no lane gets a third frame and that ``bist_start`` never rises for a lane
-with a frame picked, sent or held. It has only the stalls the plan states (one whole frame before the next,
-a full FIFO, no free lane), and the rules it found are switches in it, set as in the design.
+The pipeline model (``murphi/dispatch_pipeline.m``) is the dispatcher's select pipeline and the collector's
+head, one rule a clock cycle. It has the count table, the choice register, the round-robin pointer, the order
+entry registers (the dispatcher's and one for each of two pockets), the order FIFO, the collector's head and
+page end registers, the page end registers of the two pockets and the BIST gate. Its inputs are free in every
+cycle: frame arrivals of one or two beats, bus ready, the granted page's last beat leaving its lane, that beat
+passing the collector, the CONTROL enables and the BIST request. It checks that each count equals the frames
+whose page has not left the lane plus the page ends on their way, that the order FIFO never holds more than
+``2 * LANES + 1`` entries (5, against 8 in the RTL at two lanes, and with 4 it overflows, so the bound is
+reached), that no lane gets a third frame, that two page ends never meet in a pocket and that ``bist_start``
+never rises for a lane with a frame picked, sent or held. It has only the stalls the plan states (one whole
+frame before the next, no free lane), and the rules it found are switches in it, set as in the design.
 
 .. list-table::
    :header-rows: 1
@@ -298,15 +342,18 @@ a full FIFO, no free lane), and the rules it found are switches in it, set as in
      - Time
      - Result
    * - messages
-     - 432,034
-     - 1,600,966
-     - 7 s
+     - 5,407,809
+     - 26,868,500
+     - 124 to 146 s on four threads, about four fifths of it in the liveness check
      - no error
    * - pipeline
-     - 900
-     - 63,072
-     - under 1 s
+     - 13,740
+     - 1,015,488
+     - 7 to 8 s
      - no error
+
+Every copy with one rule switched off fails with its expected counterexample, in at most 27 s on one
+thread, and ``make model`` takes about four and a half minutes in all. No rule of the design as built fails, so these runs add no counterexample of their own.
 
 Findings
 ~~~~~~~~
@@ -321,17 +368,23 @@ bench.
      - Counterexample
      - Test
    * - chosen lane only on the output bus (messages)
-     - Frame 0 goes to the east lane and frame 1 to the west lane. The west lane's page is ready first and
-       fills the east stage, so the collector waits for the east lane, whose beats cannot enter (deadlock).
+     - Frames 0 and 1 go to lanes 0 and 1, and both pages leave their lanes before the collector has taken
+       either. Both page ends reach the dispatcher, so the order entries exceed the counts by two and the
+       FIFO depth no longer bounds them. Without the rule the west lane's page can also fill the east stage
+       while the collector waits for the east lane, whose beats cannot enter (deadlock).
      - ``zdec_tb`` ``order``
-   * - top leaves reset only after every lane is in reset (messages)
-     - Lane 0 is in the middle of a frame at the reset. The top resets and releases before lane 0 sees it,
-       and the dispatcher sends a new frame into the old one.
+   * - pockets leave reset only after every lane is in reset (messages)
+     - Lane 0 is in the middle of a frame at the reset. Both pockets reset and release before lane 0 sees
+       it, and the dispatcher sends a new frame into the old one.
      - ``zdec_tb`` ``core_reset``, ``reset_phase``
-   * - spine stages take nothing during the top's reset (messages)
-     - Found by the first run. A lane not yet in reset put a page beat into a spine stage during the top's
+   * - spine stages take nothing during their pocket's reset (messages)
+     - Found by the first run. A lane not yet in reset put a page beat into its pocket's stage during the
        reset, and after the release it came out as the new head's page.
      - ``zdec_tb`` ``core_reset``
+   * - page end sent as the last beat leaves the lane (messages)
+     - Sent with the first beat instead, the page end reaches the dispatcher while lane 0 still holds the
+       frame, so the count no longer covers the lane and a lane holding two frames can be sent a third.
+     - ``zdec_tb`` ``order``
    * - ``bist_start`` waits for the dispatcher (messages)
      - A frame is committed to lane 0 while no beat has arrived, so the lane is idle, BIST starts and the
        beat arrives during the run. Had the beat reached the lane's input buffer first, the lane would never
@@ -341,22 +394,33 @@ bench.
      - A request high across a core reset starts a run as soon as the lanes leave reset.
      - ``zdec_tb`` ``mbist_reset``
    * - no select in a commit cycle (pipeline)
-     - With back-to-back one-beat frames each select reads the count and FIFO count before the previous
-       commit's write, so a third frame goes to one lane or the order FIFO overflows.
+     - Only lane 1 is enabled and one-beat frames come back to back. The choice registered at each frame
+       start read the count before that start, so the next two frames start on lane 1 as well, the third
+       while it holds two.
      - ``zdec_tb`` ``order``
    * - one update per count (pipeline)
-     - A page end and a commit for lane 1 land in one cycle, the page end wins and the count drifts low.
+     - Lane 0's page leaves the lane, and its page end reaches the count in the cycle of a frame start on
+       lane 0. The page end wins and the count drifts low.
      - ``zdec_tb`` ``order``, ``workload``
    * - BIST gate sees the registered choice (pipeline)
-     - Lane 0 is chosen in cycle 2, the request rises in cycle 3, and the commit and ``bist_start`` land on
-       the same edge.
+     - Lane 0 is chosen in the cycle in which the request rises, and in the next cycle the frame start and
+       ``bist_start`` land on the same edge.
      - ``zdec_tb`` ``mbist``
+   * - next grant one cycle after the pop (pipeline)
+     - In the cycle of the pop the FIFO still shows lane 1's old entry, and the collector grants it again.
+       Lane 1's next page leaves and passes while its own entry is still on the spine, so the FIFO is popped
+       while empty.
+     - ``zdec_tb`` ``order``
 
 Decisions in the models
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 - A page is two beats and a frame one or two, so the one-beat frame is covered.
-- The order FIFO has depth 2, below the scaled depth of 4, so that a full FIFO is reached with three frames.
+- The order FIFO has no full stall, as in the RTL. Three frames cannot reach the ``2 * LANES + 1`` bound, so
+  the message model checks the rule behind it (entries exceed the counts by at most one), and the pipeline
+  model, whose frames never stop, checks the bound itself.
+- Each lane has its own pocket, although two lanes would share one in the RTL, so that page ends and order
+  entries cross from one pocket to another.
 - The dispatcher may pick any free lane, which covers round robin and every other order.
 - A frame's error is known from its first beat, and its page may be ready before ``in_last``.
 - The frame-ring stall is modelled as a lane that cannot take the beat completing its second frame until its
@@ -364,16 +428,32 @@ Decisions in the models
 - Each run chooses at its start whether one core reset and one BIST request will come. An event that is
   always enabled would otherwise hide every deadlock it can end.
 - Two pocket stages of depth two, one lane each, and the choice reaches its stage in one step.
+- In the message model order entries and page ends arrive at any later step, entries in order. A page end
+  is held back while another is on its way, which the RTL ensures by timing (see Collector and spine). The
+  pipeline model has their exact latency and checks that two never meet.
+- The message model releases both pockets in one step. The pockets release up to four edges apart, and no
+  message that one sends after its release is lost in another that is still in reset (see Resets).
+- The BIST sequencer is reset with the dispatcher's pocket in the model. It sits in the middle pocket in the
+  RTL, but the dispatcher's cleared counts reach it no earlier than the edge at which it clears too.
 - BIST runs on lane 0 only. The TAP drops the request after done, or after an acknowledge without a run.
-- The BIST gate reads the registered choice, in the model as in the RTL, so a choice registered as the
-  hold rises still starts and the lane's BIST waits for that frame. The model keeps a choice until it
-  commits, while the RTL makes it again in every cycle without a commit. That only changes which free lane
-  is chosen.
+  The model sees done at once, without the two registers of the status path.
+- The BIST gate reads the registered choice, in the models as in the RTL, so a choice registered as the
+  hold rises still starts and the lane's BIST waits for that frame. The message model keeps a choice until
+  it commits, while the RTL, and the pipeline model, make it again in every cycle without a frame start.
+  That only changes which free lane is chosen.
+- In the pipeline model the grant's way west and the last beat's way east to the collector are free
+  inputs of at least one cycle each, shorter than in the RTL, which only brings the page ends closer.
 
 The models leave out page data and the lanes' units, more than one reset or BIST request a run, the ``tck``
-crossing (the request is a level seen at once), the spine's latency for beats and choices, and the input bus
-stages, which carry one frame at a time and so cannot reorder. Neither model came near the five-minute
-limit, so neither was cut down for time.
+crossing (the request is a level seen at once), the spine's latency for beats and choices in the message
+model, and the input bus stages, which carry one frame at a time and so cannot reorder.
+
+The message model was cut down for time. With the pocket of every order entry and page end in its state, it
+reached about 11 million states and its liveness check ran past five minutes. It now keeps no position for
+them: a page end is lost with the dispatcher's pocket reset, and order entries with the collector's, or with
+the dispatcher's once the collector's pocket is in reset too. The entries that the RTL can still deliver
+across the edge between the two resets are covered, and those that it loses are discarded with the reset
+in any case.
 
 Lane
 ----
@@ -801,12 +881,14 @@ Top floorplan
 
 - The upper row is mirrored (MX), so the notches face each other across a 10 um spine channel. Each facing
   pair of notches forms a pocket that holds both lane stages, the spine stage and the spine repeaters.
-- The dispatcher sits in the west pocket and the collector in the east pocket. The registers, TAP, BIST
-  sequencer and reset synchronizers sit in the middle pocket near the south pins, reached through the channel
-  between the second and third lane columns.
+- The dispatcher sits in the west pocket and the collector with the order FIFO in the east pocket. The
+  registers, TAP, BIST sequencer and the AXI4-Lite reset synchronizer sit in the middle pocket near the
+  south pins, reached through the channel between the second and third lane columns. Every pocket has its
+  own core reset synchronizer, and the ``rst_n`` pin has three core periods to reach each of them.
 - M7 runs vertically, so east-west top wiring uses the spine on M2 to M6. The spine carries about 300 wires
-  between pockets (frame bus with lane valids, page bus, grants, BIST, reset and scan) against 641 raw
-  tracks in the 10 um channel. Separate links for every lane would need up to 940 and do not fit.
+  between pockets (frame bus with lane valids, page bus, grants, order entries and page ends, BIST, reset
+  and scan) against 641 raw tracks in the 10 um channel. Separate links for every lane would need up to 940
+  and do not fit.
 - Pins: stream input on the west edge, stream output on the east, AXI4-Lite and TAP on the south, ``clk``
   and ``rst_n`` at the south centre, scan inputs on the north and scan outputs on the south.
 - The hardened lane is a rectangle to the placer and to sign-off. Where a check reads the lane by its
@@ -919,7 +1001,9 @@ three resets at their minimum length.
        pages for the power activity
    * - ``order``
      - slow and fast pages on a west and an east lane with error pages and back-pressure, so that a later page
-       is ready before an earlier one, and back-to-back one-beat frames
+       is ready before an earlier one, back-to-back one-beat frames, two pages in a row from one lane, and a
+       lane holding two frames whose first page is held on the spine by back-pressure while a third frame
+       waits for it
    * - ``traffic``
      - every case on all lanes with input gaps and random ``m_axis_tready``
    * - ``regs``

@@ -9,9 +9,10 @@ MODELS := dispatch_messages dispatch_pipeline
 
 # RULES SWITCHED OFF, WITH THE CHECK EXPECTED TO FAIL
 # Each name is a constant of the model, and the word after the colon must appear in the error line.
-dispatch_messages_BREAKS := ADMIT_CHOSEN_ONLY:deadlock RESET_COVERS_LANES:interleaved STAGE_HOLDS_IN_RESET:head \
-  BIST_WAITS_FOR_DISPATCH:holding ARM_AFTER_LOW:pending
-dispatch_pipeline_BREAKS := SELECT_SKIPS_COMMIT_CYCLE:overflow COUNT_ONE_UPDATE:outstanding GATE_SEES_PICK:picked
+dispatch_messages_BREAKS := ADMIT_CHOSEN_ONLY:exceed RESET_COVERS_LANES:interleaved STAGE_HOLDS_IN_RESET:head \
+  BIST_WAITS_FOR_DISPATCH:holding ARM_AFTER_LOW:pending END_AFTER_LAST_BEAT:covers
+dispatch_pipeline_BREAKS := SELECT_SKIPS_COMMIT_CYCLE:third COUNT_ONE_UPDATE:outstanding GATE_SEES_PICK:picked \
+  GRANT_AFTER_POP:empty
 
 BREAK_RUNS := $(foreach model,$(MODELS),$(foreach pair,$($(model)_BREAKS),$(model)-no-$(firstword $(subst :, ,$(pair)))))
 

@@ -259,12 +259,12 @@ module zdec_tb;
       if (release_edges < 100)
         release_edges++;
 
-      // The top leaves reset at the second edge and raises s_axis_tready at the third.
-      if (release_edges <= 3 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
+      // The dispatcher leaves reset four edges after its pocket and raises s_axis_tready at the seventh.
+      if (release_edges <= 7 && (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0))
         report_error($sformatf("s_axis_tready %b m_axis_tvalid %b at edge %0d after rst_n rose", s_axis_tready,
           m_axis_tvalid, release_edges));
-      if (release_edges == 4 && s_axis_tvalid && s_axis_tready !== 1'b1)
-        report_error("s_axis_tready low at the fourth edge after rst_n rose, with a beat offered");
+      if (release_edges == 8 && s_axis_tvalid && s_axis_tready !== 1'b1)
+        report_error("s_axis_tready low at the eighth edge after rst_n rose, with a beat offered");
 
       // Input side
       if (s_axis_tvalid && s_axis_tready) begin

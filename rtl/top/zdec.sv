@@ -96,12 +96,28 @@ module zdec #(
   logic                 frame_bus_ready [POCKETS+1];
   logic [72:0]          frame_bus_data [POCKETS+1];
 
+  // DISPATCHER RELEASE
+  // The dispatcher leaves reset four cycles after its own pocket, so that the other pockets, which may see
+  // the pin's release up to four edges later, are running before its first order entry or frame beat
+  // reaches them. Assertion still acts at once.
+  logic [3:0] dispatch_release;
+  logic       dispatch_rst_n;
+
+  always_ff @(posedge clk) begin
+    if (!pocket_rst_n[0])
+      dispatch_release <= '0;
+    else
+      dispatch_release <= {dispatch_release[2:0], 1'b1};
+  end
+
+  assign dispatch_rst_n = pocket_rst_n[0] && dispatch_release[3];
+
   zdec_dispatch #(
     .LANES     (LANES),
     .LANE_BITS (LANE_BITS)
   ) u_dispatch (
     .clk            (clk),
-    .rst_n          (pocket_rst_n[0]),
+    .rst_n          (dispatch_rst_n),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tkeep   (s_axis_tkeep),
     .s_axis_tlast   (s_axis_tlast),
