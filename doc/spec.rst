@@ -292,7 +292,9 @@ BIST against traffic
   whatever CONTROL holds.
 - The sequencer raises a lane's ``bist_start`` only when the dispatcher's count for it is zero and no frame is
   being sent to it and no choice for it is registered. A choice registered as the hold rises can still
-  start its frame there, and the lane's BIST then waits until that frame's page has left the lane.
+  start its frame there, and the lane's BIST then waits until that frame's page has left the lane. The
+  dispatcher reports this idle state from a register, a cycle late, because the sequencer sits in another
+  pocket. That is safe because a held lane is never chosen again, so its idle state can only rise.
 - The lane starts its run once it is idle and takes no new frame until ``bist_start`` falls. When the
   request is dropped the lane restarts its rings from empty and returns to service.
 - A lane that is running when the session ends, by the request falling or by a TAP reset, keeps its

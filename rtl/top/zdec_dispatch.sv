@@ -183,6 +183,8 @@ module zdec_dispatch #(
   // A lane holds at most two frames, from the frame's first beat until its page's last beat has left
   // the lane. The count covers the frame from its start here until the page end arrives along the
   // spine, which only delays a choice.
+  logic [LANES-1:0] idle_next;
+
   for (genvar i = 0; i < LANES; i++) begin : g_outstanding
     logic add;
     logic remove;
@@ -200,8 +202,18 @@ module zdec_dispatch #(
     end
 
     assign lane_busy[i] = (outstanding[i] != 2'd0) || (in_frame && target == LANE_BITS'(i));
-    assign lane_idle[i] = (outstanding[i] == 2'd0) && !(in_frame && target == LANE_BITS'(i))
+
+    assign idle_next[i] = (outstanding[i] == 2'd0) && !(in_frame && target == LANE_BITS'(i))
                           && !(choice_valid && choice == LANE_BITS'(i));
+  end
+
+  // The BIST sequencer sits in another pocket, so idle leaves here from a register. A cycle late is safe:
+  // a held lane is never chosen again, so its idle can only rise while it is held.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      lane_idle <= '0;
+    else
+      lane_idle <= idle_next;
   end
 
 endmodule
