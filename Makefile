@@ -74,7 +74,7 @@ ci:
 	signoff run signoff/zdec.toml --early $(BUILD)/zdec/netlist/synth.v --out $(BUILD)/signoff/zdec.early || status=1; \
 	wait $$lane || status=1; \
 	wait $$top || status=1; \
-	tail -3 $(CI_LOGS)/lane.log $(CI_LOGS)/top.log; \
+	tail -n 3 $(CI_LOGS)/lane.log $(CI_LOGS)/top.log; \
 	exit $$status
 
 clean:
