@@ -80,8 +80,19 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
      - not run
      - 10,661 top cells, 27,897 instances, die 620.2 x 417.4 um
 
+   * - T3
+     - a37364b
+     - top, six lanes
+     - detailed placement, after the dispatcher's release delay and registered idle
+     - 0 (worst core-clock path +13.8)
+     - 0
+     - +51.9
+     - not run
+     - not run
+     - 10,625 top cells, 27,837 instances
+
 L3 and L4 carry the same RTL: L3 is the routed and signed-off run of it. T2 is timed at SS with ideal
 clocks and placement parasitics.
 
 Records: ``trial_netlist.rst`` (L1, L2, T1 and the choice of ``LANES``), ``lane_signoff.rst`` (L3),
-``top_placement.rst`` (T2).
+``top_placement.rst`` (T2, T3).

@@ -68,6 +68,19 @@ the minimum core reset grows to eight cycles to cover that skew between pockets.
      - 0 (worst core-clock path +25.0)
      - 0
 
+After T2 two RTL changes followed (commits d6d883a and a37364b). The dispatcher now leaves reset four
+cycles after its pocket, so that its first order entry finds the next pocket running at the full release
+skew. The placement of that RTL missed by 135.3 ps on a combinational round trip::
+
+   Startpoint: u_mbist.session_mask[2]$_DFFE_PP_
+   Endpoint: u_mbist.lane_start[2]$_DFFE_PP_
+                               -135.3   slack (VIOLATED)
+
+The BIST sequencer in the middle pocket held the lane, the dispatcher in the west pocket then worked out
+the lane's idle state from its choice, and the sequencer read that idle back in the same cycle. The
+dispatcher now reports idle from a register. Run T3 meets again: WNS 0, worst core-clock path +13.8 ps,
+hold +51.9 ps, and all twelve top runs pass.
+
 Checks
 ------
 
