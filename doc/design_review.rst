@@ -169,7 +169,7 @@ specification. None of these changes has had a review of its own.
        own register slices in the same pocket.
      - Both ends are already registers inside the pocket, so a staging register repeated them. Leaving it
        out saves about 8,500 top cells.
-     - early sign-off on the top, flat timing across the hierarchy
+     - early sign-off on the top; flat timing across the hierarchy is not run yet and stays open
    * - A block's FSE tables are built after its literal stage, not during the literal decode.
      - The sequence job leaves the Huffman unit only after the block's literals are written.
      - lane ``workload`` (``page_cycles``)
