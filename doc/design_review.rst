@@ -96,14 +96,15 @@ named as it is selected with ``+test=NAME``.
      - medium
      - The register follows the sum of the bit counts, the extractions and the add are in stage B, and the
        extra-bit counts are stored at table build. Each stage is budgeted alone, stage A as an estimate.
-     - placed timing of both stages at SS in the lane run record
+     - placed timing of both stages at SS; the lane meets at sign-off (+61 ps), but the run records do not
+       list the two stages apart yet, so this stays open
    * - 12
      - A scan pin pair for every lane chain needs about 18 mm of scan-only wire at the top against a 3%
        limit of roughly 7 to 13 mm.
      - medium
      - Each upper lane chain joins the facing lower lane chain in their pocket, giving eight lane chains
        per pocket and four top chains.
-     - own scan wire-length check on the routed top
+     - own scan wire-length check on the routed top; open, since the top is neither stitched nor routed
    * - 13
      - The literal ring stalled its writer only when full. A four-stream decode writes at four positions
        spread over the whole block, so the later streams overwrote literals of the previous frame that its
