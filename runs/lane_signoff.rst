@@ -85,3 +85,16 @@ cycles. The lane's power comes from reference pages; a literal-heavy run was not
 figure. Surviving mutants (the bars are met, and each still needs a better test): lane_copy frame_bad stuck
 at 0, lane_sequence tail_needed, lane_seq_build below_one, lane_parse section_state, lane_huf_writer
 push_addr, lane_huffman source_ok and layout_ok, lane_mbist begin_run, lane_copy dec_empty.
+
+Sequence loop
+-------------
+
+``scripts/loop_timing.tcl`` times the two stages of the sequence loop on the signed-off lane (its final
+database and SS parasitics from the sign-off folder, func SDC, propagated clocks)::
+
+   u_sequence.ab_total[5]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1558.8 1286.6  272.2 (MET)
+   u_ll_ram.u_macro/addr_in[6] (fakeram_256x64) 1550.8 1477.5   73.2 (MET)
+
+Stage A (table read, entry select and the sums of the bit counts, from the SRAM's clock pin to the ab_
+registers) has 272.2 ps of slack, and stage B (field extraction, new states and the next table address)
+has 73.2 ps. Both rest on the typical-only SRAM view and are estimates.
