@@ -57,7 +57,8 @@
    "+test=stress",
    "+test=reset",
    "+test=reset_start +verilator+rand+reset+2 +verilator+seed+7",
-   "+test=bist"
+   "+test=bist",
+   "+test=ring_reserve"
   ]
  },
  "spec": "doc/spec.rst",

@@ -112,7 +112,7 @@ named as it is selected with ``+test=NAME``.
      - high
      - The Huffman unit reserves the block's whole regenerated size, counted in words from the one that
        holds ``lit_tail``, before it writes a literal.
-     - lane ``ref``, ``workload``
+     - lane ``ring_reserve`` (the failing case itself), ``ref``, ``workload``
    * - 14
      - A corrupt literal size could fill the literal ring with no copy to empty it, since only the same
        frame's copy does, and the lane hung.

@@ -594,6 +594,22 @@ module zdec_lane_tb;
         wait_drained("last frame");
       end
 
+      // Literal ring reservation, with page 0's drain held back
+      "ring_reserve": begin
+        ready_percent = 0;
+        send_case("ring_reserve");
+        count = 0;
+        while (out_valid !== 1'b1 && count < STALL_LIMIT) begin
+          @(posedge clk);
+          count++;
+        end
+        if (out_valid !== 1'b1)
+          report_error($sformatf("ring_reserve: no page offered within %0d cycles", STALL_LIMIT));
+        wait_cycles(600);
+        ready_percent = 100;
+        wait_drained("ring_reserve");
+      end
+
       default: report_error({"unknown test ", test});
     endcase
 

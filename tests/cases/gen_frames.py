@@ -328,6 +328,41 @@ def case_bigblock():
     return [frames["fits"], frames["over"]]
 
 
+RING_BYTES = 4096
+RING_HEAD_LITERALS = 16
+RING_SHORT_MATCHES = 365
+RING_NEXT_LITERALS = 2000
+
+
+def case_ring_reserve():
+    rng = random.Random(8700)
+    alphabet = rng.sample(range(256), 120)
+    literal_count = PAGE_BYTES - 3 * RING_SHORT_MATCHES
+    data = literal_bytes(rng, literal_count, alphabet, 0.5)
+    sequences = [(RING_HEAD_LITERALS, 3, rng.randint(1, RING_HEAD_LITERALS))]
+    position = RING_HEAD_LITERALS + 3
+    for _ in range(RING_SHORT_MATCHES - 1):
+        sequences.append((0, 3, rng.randint(1, position)))
+        position += 3
+    slow = encoder.FrameEncoder()
+    slow.compressed_block(data, sequences, last=True, modes=("fse", "fse", "rle"), weights_log=6)
+    fast = reference_frame(8703, literals=RING_NEXT_LITERALS)
+
+    # Frame 1's literals start on the word after frame 0's, and its third and fourth
+    # streams wrap onto ring bytes that frame 0's copy reads only after the match run.
+    start = (literal_count + 15) & ~15
+    segment = (RING_NEXT_LITERALS + 3) // 4
+    streams = [(start + index * segment) % RING_BYTES for index in range(4)]
+    tail_needed = start + RING_NEXT_LITERALS - RING_BYTES
+    if not RING_HEAD_LITERALS <= streams[3] < streams[3] + segment <= literal_count \
+            or tail_needed <= RING_HEAD_LITERALS:
+        raise SystemExit("ring_reserve: frame 1's fourth stream misses frame 0's unread literals")
+    return [finished(slow, "%d literals, %d read before %d literal-free matches" % (
+                literal_count, RING_HEAD_LITERALS, RING_SHORT_MATCHES)),
+            finished(fast, "%d literals from ring byte %d, stream 4 at %d, reserve waits for tail %d" % (
+                RING_NEXT_LITERALS, start, streams[3], tail_needed))]
+
+
 # MALFORMED CASES
 def sentence_page(seed):
     rng = random.Random(seed)
@@ -598,6 +633,7 @@ CASES = [
     ("overlap", case_overlap),
     ("allzero", case_allzero),
     ("bigblock", case_bigblock),
+    ("ring_reserve", case_ring_reserve),
     ("workload", lambda: reference_frames(16)),
     ("workload_litheavy", lambda: literal_heavy_frames(16)),
 ]
