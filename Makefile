@@ -47,6 +47,7 @@ include flow/zdec_lane/route.mk
 
 # TOP LEVEL
 include flow/zdec/top.mk
+include flow/zdec/route.mk
 
 # OWN CHECKS
 include tests/checks.mk

@@ -59,3 +59,30 @@ export SKIP_REPORT_METRICS = 1
 
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/zdec/layer_rc.tcl
+
+# CLOCK TREE
+# The tree is built without the flow's own repair. The repair hook reads the SDC again once the tree stands,
+# so that port budgets count from the registers' mean clock arrival; SDC_FILE is unset by then.
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/zdec/cts.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/zdec/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_FLOW_SDC = $(SDC_FILE)
+
+# TIMING REPAIR
+# From the clock tree on, timing and repair see the slow and the fast corner, each with the lane's view
+# and the cover's bar view of that corner.
+ifneq ($(filter do-cts do-4_% do-grt do-5_% do-6_%,$(MAKECMDGOALS)),)
+export CORNERS = slow fast
+endif
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_VIEWS)/zdec_lane_fast.lib $(TOP_WORK)/cover/fast/zdec_lane_bar.lib
+export HOLD_SLACK_MARGIN = 20
+
+# GLOBAL ROUTE
+# The route is judged before any repair at global route, because the incremental repair legalizes with the
+# real lanes in place and would move the notch cells. For the same reason antenna repair is left out.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/zdec/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/zdec/route_global.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export SKIP_ANTENNA_REPAIR = 1
+export GLOBAL_ROUTE_ARGS = -allow_congestion -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
