@@ -96,3 +96,49 @@ Checks
 Not run: clock tree, routing, top scan stitching, the whole sign-off run. A global-route trial left 5
 overflowing edges at the upper lanes' notch edges, and 12 pins were above the 320 ps slew limit before
 repair.
+
+Clock tree and global route trial (T4)
+--------------------------------------
+
+The top's tree and global route ran once on T3's placement (commit a9740b7). Detailed route was not
+started, because global route left overflow and the flow's own global-route step stopped at pin access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup worst (ps)
+     - Hold worst (ps)
+     - clk latency, skew
+     - Overflow
+     - Instances
+   * - tree, before repair
+     - -24.9
+     - -98.8
+     - 404 to 436 ps, 32.1 ps
+     - n/a
+     - 28,051
+   * - tree, after repair
+     - +100.9 (SS)
+     - +20.4 (FF)
+     - 367 to 455 ps with lane pins
+     - n/a
+     - 28,150
+   * - global route
+     - +106.0 (SS)
+     - +0.9 (FF)
+     - 381 to 499 ps (SS)
+     - 5 edges (M3 1, M5 4)
+     - 28,150
+
+Three faults stop the top here, and each is the next work:
+
+- The lane's timing views are written with an ideal clock, so they leave out the lane's own insertion
+  delay (352 ps mean at the registers, SS). The top's tree then clocks each lane pin with the staging
+  registers while the lane's port registers fire later, a hold risk at the lane inputs that neither the
+  views nor the top's timing see. Views written with the lane's tree propagated give 391 ps (SS) and 216 ps
+  (FF); with them a trial ended at -23.4 ps setup and -42.0 ps hold at global route.
+- The lane pins sit 0.27 to 0.34 um inside the notch edge, and the abstract's obstructions overlap 235 of
+  the 236 signal pins, so 225 pins have no access point. Clearing a 0.53 um band along both inner notch
+  edges in a scratch copy of the abstract gave every pin access and moved the overflow off the notch edges.
+- The mirrored lanes' M6 pins lie 8 nm off the top's M6 tracks.
