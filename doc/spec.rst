@@ -991,7 +991,11 @@ three resets at their minimum length.
    * - ``reset_start``
      - first reset at the minimum length from a random start state
    * - ``bist``
-     - BIST on an idle lane, traffic after it, BIST requested in the middle of a frame, a second run
+     - BIST on an idle lane, traffic after it, BIST requested in the middle of a frame, a second run, the
+       run length, and a request dropped and raised during a run
+   * - ``ring_reserve``
+     - a frame whose copy waits through a run of matches, then a four-stream frame whose streams wrap onto
+       literals the first has not read, so the literal ring's reservation must hold the second back
 
 .. list-table::
    :header-rows: 1
@@ -1010,15 +1014,16 @@ three resets at their minimum length.
      - every case on all lanes with input gaps and random ``m_axis_tready``
    * - ``regs``
      - register reset values and access, handshake orders, unmapped addresses, a read and a write of CONTROL
-       together, the lane mask, counters and STATUS
+       together, the lane mask, counters and STATUS, and STATUS for each lane alone with one to three frames
+       held back
    * - ``tap``
      - IDCODE after ``trst_n`` with ``tck`` stopped, straight into Shift-IR, BYPASS, the TAP beside traffic
    * - ``mbist``
      - BIST requested from the TAP alone on lanes holding frames during traffic, then held lanes taking no
        frame and released lanes decoding again
    * - ``mbist_reset``
-     - a request across a core reset starting nothing, a new run after the request is low, and a TAP reset
-       after a run
+     - a request across a core reset starting nothing, a new run after the request is low, a TAP reset after
+       a run, a core reset during a run on every lane and a full run after it, and lane 0's run length
    * - ``core_reset``
      - core reset alone in mid-traffic at the minimum length, with frames in the lanes and a page on the
        output, keeping the registers and the TAP

@@ -12,6 +12,7 @@ module zdec_lane_tb;
   localparam int RESET_QUIET_EDGES = 2;     // edges after rst_n falls by which in_ready and out_valid are low
   localparam int READY_AFTER_RESET = 2;     // edges after rst_n rises by which an empty lane shows in_ready
   localparam int BIST_DONE_LIMIT = 8000;    // cycles from an idle bist_start to bist_done
+  localparam int BIST_MARCH_CYCLES = 2560;  // ten operations on each of 256 addresses
   localparam int STALL_LIMIT = 40000;       // cycles without an output beat while a page is owed
 
   // CLOCK
@@ -354,6 +355,8 @@ module zdec_lane_tb;
   endtask
 
   // BIST
+  int bist_cycles = 0;           // bist_start rise to bist_done of the last completed run
+
   task automatic wait_bist_done(input int limit, input string what);
     int count;
 
@@ -368,6 +371,7 @@ module zdec_lane_tb;
       report_error($sformatf("%s: bist_fail %b", what, bist_fail));
     else
       $display("%s: BIST done after %0d cycles, no fail", what, count);
+    bist_cycles = count;
   endtask
 
   task automatic release_bist(input string what);
@@ -589,7 +593,40 @@ module zdec_lane_tb;
         @(posedge clk);
         bist_start <= 1'b1;
         wait_bist_done(BIST_DONE_LIMIT, "idle lane again");
+        if (bist_cycles < BIST_MARCH_CYCLES)
+          report_error($sformatf("idle lane again: BIST done after %0d cycles, March C- needs %0d", bist_cycles,
+            BIST_MARCH_CYCLES));
         release_bist("idle lane again");
+
+        // Request dropped and raised again during a run. The first run completes, and only then can the new
+        // request have a whole run of its own, so done comes about two run lengths after the first rise. The
+        // 200-cycle margin covers the idle check and the pipeline, which differ by a few cycles between runs.
+        begin
+          int run_cycles;
+
+          run_cycles = bist_cycles;
+          @(posedge clk);
+          bist_start <= 1'b1;
+          wait_cycles(600);
+          bist_start <= 1'b0;
+          wait_cycles(300);
+          bist_start <= 1'b1;
+          count = 900;
+          while (bist_done !== 1'b1 && count < 2 * BIST_DONE_LIMIT) begin
+            @(posedge clk);
+            count++;
+          end
+          if (bist_done !== 1'b1)
+            report_error("request raised again during a run: bist_done not seen");
+          else if (count < 2 * run_cycles - 200)
+            report_error($sformatf("request raised again during a run: done %0d cycles after the first rise, a run takes %0d",
+              count, run_cycles));
+          else if (bist_fail !== 7'd0)
+            report_error($sformatf("request raised again during a run: bist_fail %b", bist_fail));
+          else
+            $display("request raised again during a run: done %0d cycles after the first rise", count);
+          release_bist("request raised again");
+        end
         send_frames(ref_first, 1);
         wait_drained("last frame");
       end

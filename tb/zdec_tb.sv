@@ -13,6 +13,7 @@ module zdec_tb;
   localparam int AXIL_RESET_MIN = 4;        // axil_rst_n, AXI4-Lite clock cycles
   localparam real TAP_RESET_MIN_NS = 20.0;  // trst_n
   localparam int STALL_LIMIT = 40000;       // cycles without an output beat while a page is owed
+  localparam int BIST_MARCH_CYCLES = 2560;  // lane BIST, ten operations on each of 256 addresses
   localparam int AXIL_LIMIT = 200;          // AXI4-Lite clock cycles for a handshake or response
   localparam real TCK_PERIOD_NS = 19.93;    // off the core clock grid, so the phase sweeps
 
@@ -701,7 +702,7 @@ module zdec_tb;
     if (!all_done)
       report_error($sformatf("%s: BIST not done after %0d polls", what, polls));
     for (int i = 0; i < MAX_LANES; i++) begin
-      if (mask[i] && mbist_fail[i] !== 7'd0)
+      if (mbist_fail[i] !== 7'd0)
         report_error($sformatf("%s: lane %0d BIST fail %b", what, i, mbist_fail[i]));
       if (!mask[i] && mbist_state[i] !== 2'd0)
         report_error($sformatf("%s: lane %0d not requested but reports state %0d", what, i, mbist_state[i]));
@@ -1051,6 +1052,32 @@ module zdec_tb;
         wait_cycles(16);
         expect_reg(REG_STATUS, 32'h0, '1, "STATUS after traffic");
 
+        // Each lane alone with one, two and three frames held back by m_axis_tready, busy in STATUS until the
+        // last page has left and idle after it
+        for (int lane = 0; lane < lane_count; lane++) begin
+          logic [31:0] lane_bit;
+
+          lane_bit = 32'(1) << lane;
+          write_reg(REG_CONTROL, lane_bit);
+          wait_cycles(16);
+          read_counters();
+          for (int group = 1; group <= 3; group++) begin
+            count = pages_done;
+            ready_percent = 0;
+            for (int i = 0; i < group; i++)
+              send_frames(rle_first, 1);
+            wait_cycles(400);
+            expect_reg(REG_STATUS, lane_bit, '1, $sformatf("STATUS with %0d frames on lane %0d", group, lane));
+            if (pages_done != count)
+              report_error($sformatf("lane %0d: page sent while m_axis_tready was low", lane));
+            ready_percent = 100;
+            wait_drained($sformatf("%0d frames on lane %0d", group, lane));
+            wait_cycles(16);
+            expect_reg(REG_STATUS, 32'h0, '1, $sformatf("STATUS after %0d frames on lane %0d", group, lane));
+          end
+          check_lane_use(8'(lane_bit), 6, 0, $sformatf("lane %0d alone", lane));
+        end
+
         // Lanes disabled while they hold frames finish them and take no more
         write_reg(REG_CONTROL, 32'(all_lanes));
         wait_cycles(16);
@@ -1210,6 +1237,69 @@ module zdec_tb;
         wait_drained("traffic after the pending request");
         check_lane_use(all_lanes, pages_done - pages_before_check, 0, "after the pending request");
         tap_start();
+
+        // Core reset during a run on every lane aborts it, and the lanes decode again
+        mbist_request(1'b1, all_lanes);
+        count = 0;
+        do begin
+          mbist_read();
+          count++;
+        end while (mbist_state[2] != 2'd2 && count < 10);
+        if (mbist_state[2] != 2'd2)
+          report_error($sformatf("lane 2 BIST state %0d before the core reset, expected a run", mbist_state[2]));
+        core_reset(CORE_RESET_MIN);
+        read_counters();
+        for (int i = 0; i < 3 * lane_count; i++)
+          send_frames(rle_first + i % rle_count, 1);
+        mbist_expect_refused("core reset during a run");
+        wait_drained("traffic after a run aborted by the core reset");
+        check_lane_use(all_lanes, 3 * lane_count, 0, "after a run aborted by the core reset");
+        for (int i = 0; i < lane_count; i++)
+          if (lane_delta[i] == 0)
+            report_error($sformatf("lane %0d took no frame after its run was aborted", i));
+        expect_reg(REG_STATUS, 32'h0, '1, "STATUS after a run aborted by the core reset");
+
+        // A full run after the aborted one passes on every lane
+        mbist_request(1'b0, 8'h00);
+        mbist_request(1'b1, all_lanes);
+        mbist_wait_done(all_lanes, 30, "every lane after an aborted run");
+        mbist_request(1'b0, 8'h00);
+        wait_cycles(100);
+        expect_reg(REG_STATUS, 32'h0, 32'hFF00, "STATUS after the last run");
+
+        // Run length of lane 0 from short captures of MBIST_STATUS. Only the first three bits are shifted, so
+        // a capture comes every eight tck cycles (about 128 core cycles). The time from the first state 2 to
+        // the first state 3 then gives the run length to within a capture interval, and the check allows two.
+        begin
+          logic [127:0] value;
+          longint       running_cycle;
+          longint       done_cycle;
+          longint       capture_cycles;
+
+          running_cycle = -1;
+          done_cycle = -1;
+          capture_cycles = longint'(8.0 * TCK_PERIOD_NS / period_ns) + 1;
+          mbist_request(1'b0, 8'h00);
+          mbist_request(1'b1, 8'h01);
+          tap_instruction(IR_MBIST_STATUS);
+          count = 0;
+          while (done_cycle < 0 && count < 200) begin
+            tap_shift(1'b0, 3, '0, value);
+            count++;
+            if (running_cycle < 0 && value[2:1] == 2'd2)
+              running_cycle = cycle;
+            else if (running_cycle >= 0 && value[2:1] == 2'd3)
+              done_cycle = cycle;
+          end
+          if (done_cycle < 0)
+            report_error("lane 0 run length: state 2 then 3 not seen");
+          else if (done_cycle - running_cycle < BIST_MARCH_CYCLES - 2 * capture_cycles)
+            report_error($sformatf("lane 0 BIST ran %0d core cycles by the TAP, March C- needs %0d", done_cycle - running_cycle,
+              BIST_MARCH_CYCLES));
+          else
+            $display("lane 0 BIST ran %0d core cycles by the TAP", done_cycle - running_cycle);
+          mbist_request(1'b0, 8'h00);
+        end
       end
 
       // Core reset alone in mid-traffic keeps registers and the TAP
