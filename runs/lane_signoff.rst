@@ -2,7 +2,10 @@ Lane sign-off
 =============
 
 The whole sign-off run on the routed lane (commit a109fa7, lane routed by ``make lane-gds`` at 8 threads,
-then ``signoff run signoff/zdec_lane.toml --record``) gave SIGNOFF PASS. It took 13 minutes 39 seconds.
+then ``signoff run signoff/zdec_lane.toml --record``) gave SIGNOFF PASS. It took 13 minutes 39 seconds. After
+the lane bench gained its ring_reserve run and stronger BIST checks, the run was repeated on commit 8124200
+with the same layout: SIGNOFF PASS again in 12 minutes 42 seconds, with 95.9% of branches covered and 80.0%
+of the control mutants caught; every other figure below is unchanged.
 
 Before that, two runs on the same layout failed. The first stopped every check that reads the final netlist,
 because the SRAM clock buffers that the clock-tree hook adds were named like their nets::
