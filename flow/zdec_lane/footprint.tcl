@@ -46,14 +46,22 @@ foreach term [$block getBTerms] {
 set west_pins [lsort -dictionary $west_pins]
 set south_pins [lsort -dictionary $south_pins]
 
-# Pins share each edge evenly, alternating between two layers to double the pitch.
+# Pins share each edge evenly. The west edge's pins are all on M4, because a mirrored lane's M6 tracks
+# cannot meet the top's (see the top's lane placement). The south edge's pins alternate between M3 and M5
+# to double the pitch, since vertical tracks meet in both orientations. Each pin is 0.5 um long and ends
+# 0.1 um short of the notch edge, clear of the notch blockage's end-of-line spacing, so that the top
+# reaches it from the notch over a short stretch that the lane leaves empty.
+set pin_length 0.5
+set pin_gap 0.1
+set pin_width {M3 0.018 M4 0.024 M5 0.024 M6 0.032}
 set span [expr {$top_y - $south_y - 2.0}]
 set step [expr {$span / [llength $west_pins]}]
 set index 0
 foreach name $west_pins {
-  set layer [expr {$index % 2 ? "M6" : "M4"}]
+  set layer M4
   set y [expr {$south_y + 2.0 + $step * ($index + 0.5)}]
-  place_pin -pin_name $name -layer $layer -location [list [expr {$west_x - 0.3}] $y]
+  place_pin -pin_name $name -layer $layer -location [list [expr {$west_x - $pin_gap - $pin_length / 2}] $y] \
+    -pin_size [list $pin_length [dict get $pin_width $layer]]
   incr index
 }
 
@@ -63,6 +71,7 @@ set index 0
 foreach name $south_pins {
   set layer [expr {$index % 2 ? "M5" : "M3"}]
   set x [expr {$west_x + 2.0 + $step * ($index + 0.5)}]
-  place_pin -pin_name $name -layer $layer -location [list $x [expr {$south_y - 0.3}]]
+  place_pin -pin_name $name -layer $layer -location [list $x [expr {$south_y - $pin_gap - $pin_length / 2}]] \
+    -pin_size [list [dict get $pin_width $layer] $pin_length]
   incr index
 }
