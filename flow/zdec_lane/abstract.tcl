@@ -25,8 +25,10 @@ if {$view eq "lef"} {
   }
   puts "notch: $removed blockages removed"
 
+  # Shapes are grown only by the least spacing. Grown further, they merge into blocks that close the
+  # stretch between the pins and the notch edge, and the top's router finds no access to some pins.
   set lef_file $view_dir/zdec_lane.lef
-  write_abstract_lef $lef_file
+  write_abstract_lef -bloat_factor 1 $lef_file
 
   # NOTCH CHECK
   # No rectangle on M1 to M6 in the written LEF, pin or obstruction, may reach into the notch. The rails
@@ -90,9 +92,13 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_256x32} {
   read_liberty $::env(KIT_LIB)/$macro.lib
 }
 
+# The views are written from the routed tree, so the clock is propagated and the port budgets count from
+# the registers' mean arrival, as in the lane's own repair.
 set lane_views 1
 set lane_mode func
+set ::clock_tree_built 1
 source $::env(LANE_SDC)
+set_propagated_clock [all_clocks]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set routed 0

@@ -1,0 +1,147 @@
+import argparse
+import re
+import sys
+
+# The lane owns M1 to M6 over its L, so the top's router may use those layers only in the notch and on
+# the short stretch between each pin and the notch edge. The abstract's grown shapes leave gaps between the
+# lane's wires, and merged they close that stretch, so every obstruction on M1 to M6 is replaced here. The
+# whole L is blocked, less a corridor from 0.2 um round each pin to the notch edge, on the pin's layer and
+# the layers below and above it. Within a corridor the lane's own shapes stay as they are, less the pin
+# itself, which the lane's wire to it covers. With corridors only one spacing wider than their pins, the
+# router found no access to any pin. Shapes on other layers inside the L are dropped, since no cut or
+# implant of the top can reach them without the metal above or below.
+PIN = re.compile(r"^  PIN (\S+)$")
+LAYER = re.compile(r"^\s+LAYER (\S+) ;")
+RECT = re.compile(r"^\s+RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) ;")
+SIZE = re.compile(r"^\s+SIZE ([0-9.]+) BY ([0-9.]+) ;")
+LANE_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6")
+MARGIN = 0.2
+
+
+def overlaps(first, second):
+    return first[0] < second[2] and second[0] < first[2] and first[1] < second[3] and second[1] < first[3]
+
+
+def subtract(box, hole):
+    if not overlaps(box, hole):
+        return [box]
+    x1, y1, x2, y2 = box
+    hx1, hy1, hx2, hy2 = hole
+    pieces = [
+        (x1, y1, hx1, y2),
+        (hx2, y1, x2, y2),
+        (max(x1, hx1), y1, min(x2, hx2), hy1),
+        (max(x1, hx1), hy2, min(x2, hx2), y2),
+    ]
+    return [piece for piece in pieces if piece[2] > piece[0] + 1e-6 and piece[3] > piece[1] + 1e-6]
+
+
+def number(value):
+    return f"{value:.4f}".rstrip("0").rstrip(".")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Blocks the lane's L in its abstract, with corridors to its pins.")
+    parser.add_argument("lef")
+    parser.add_argument("--notch", required=True, help="file with the notch corner x y in um")
+    args = parser.parse_args()
+
+    with open(args.notch) as notch_file:
+        notch_x, notch_y = (float(value) for value in notch_file.read().split())
+    with open(args.lef) as lef_file:
+        lines = lef_file.read().splitlines()
+
+    # PINS
+    width = height = None
+    pins = []
+    pin = None
+    supply = False
+    layer = None
+    for line in lines:
+        found = SIZE.match(line)
+        if found:
+            width, height = float(found.group(1)), float(found.group(2))
+        found = PIN.match(line)
+        if found:
+            pin, supply = found.group(1), False
+            continue
+        if line.startswith("  OBS"):
+            break
+        if pin is None:
+            continue
+        if line.startswith("  END "):
+            pin = None
+            continue
+        if re.match(r"^\s+USE (POWER|GROUND) ;", line):
+            supply = True
+        found = LAYER.match(line)
+        if found:
+            layer = found.group(1)
+        found = RECT.match(line)
+        if found:
+            pins.append((pin, supply, layer, tuple(float(value) for value in found.groups())))
+    if width is None or not pins:
+        sys.exit(f"lane abstract: no SIZE or no pins in {args.lef}")
+
+    # CORRIDORS
+    # A pin on the notch's west edge runs east to it, one on the south edge north to it.
+    corridors = {layer: [] for layer in LANE_LAYERS}
+    for name, supply, layer, (x1, y1, x2, y2) in pins:
+        if supply:
+            continue
+        if abs(notch_x - x2) < 0.5 and y1 >= notch_y:
+            corridor = (x1 - MARGIN, y1 - MARGIN, notch_x, y2 + MARGIN)
+        elif abs(notch_y - y2) < 0.5 and x1 >= notch_x:
+            corridor = (x1 - MARGIN, y1 - MARGIN, x2 + MARGIN, notch_y)
+        else:
+            sys.exit(f"lane abstract: pin {name} at {x1} {y1} {x2} {y2} is not at a notch edge")
+        # The layers below and above get the same corridor, so that the router may reach the pin by a via.
+        level = LANE_LAYERS.index(layer)
+        for other in LANE_LAYERS[max(level - 1, 0):level + 2]:
+            corridors[other].append(corridor)
+
+    # LANE SHAPES IN THE CORRIDORS
+    start = next(index for index, line in enumerate(lines) if line.startswith("  OBS"))
+    end = next(index for index in range(start + 1, len(lines)) if lines[index].startswith("  END"))
+    kept = {layer: [] for layer in LANE_LAYERS}
+    layer = None
+    for line in lines[start + 1:end]:
+        found = LAYER.match(line)
+        if found:
+            layer = found.group(1)
+            continue
+        found = RECT.match(line)
+        if not found or layer not in LANE_LAYERS:
+            continue
+        box = tuple(float(value) for value in found.groups())
+        for corridor in corridors[layer]:
+            if overlaps(box, corridor):
+                pieces = [(max(box[0], corridor[0]), max(box[1], corridor[1]),
+                           min(box[2], corridor[2]), min(box[3], corridor[3]))]
+                for _, _, pin_layer, pin_box in pins:
+                    if pin_layer == layer:
+                        pieces = [piece for part in pieces for piece in subtract(part, pin_box)]
+                kept[layer].extend(pieces)
+
+    # BLOCKED L
+    blocked = {}
+    for layer in LANE_LAYERS:
+        pieces = [(0.0, 0.0, width, notch_y), (0.0, notch_y, notch_x, height)]
+        holes = corridors[layer] + [pin_box for _, _, pin_layer, pin_box in pins if pin_layer == layer]
+        for hole in holes:
+            pieces = [piece for box in pieces for piece in subtract(box, hole)]
+        blocked[layer] = pieces + kept[layer]
+
+    output = lines[:start + 1]
+    for layer in LANE_LAYERS:
+        output.append(f"    LAYER {layer} ;")
+        output.extend(f"      RECT  {' '.join(number(value) for value in box)} ;" for box in blocked[layer])
+    output.extend(lines[end:])
+    with open(args.lef, "w") as lef_file:
+        lef_file.write("\n".join(output) + "\n")
+    counts = ", ".join(f"{layer} {len(blocked[layer])}" for layer in LANE_LAYERS)
+    print(f"lane abstract: {sum(len(c) for c in corridors.values())} pin corridors; obstructions {counts}")
+
+
+if __name__ == "__main__":
+    main()
