@@ -301,8 +301,17 @@ proc scan_join_lanes {upper lower first} {
   set lane_chains [scan_setting SCAN_LANE_CHAINS 8]
   set in_port [scan_setting SCAN_IN_PORT scan_in]
   set out_port [scan_setting SCAN_OUT_PORT scan_out]
-  set upper_inst [$block findInst $upper]
-  set lower_inst [$block findInst $lower]
+  # Names are compared without the escapes that the netlist's bracketed names may carry.
+  set upper_inst NULL
+  set lower_inst NULL
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {$name eq $upper} {
+      set upper_inst $inst
+    } elseif {$name eq $lower} {
+      set lower_inst $inst
+    }
+  }
   if {$upper_inst eq "NULL" || $lower_inst eq "NULL"} {
     error "scan join: no lane $upper or $lower"
   }

@@ -51,14 +51,43 @@ export POST_PDN_TCL = $(PROJECT_DIR)/flow/zdec/bumps.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# SCAN
+# The top's own flops become scan flops after the floorplan and form four chains on scan_in[24] to [27].
+# Chain k of each upper lane is joined to chain k of the lower lane that faces it in their pocket, on
+# scan_in[8p + k] and scan_out[8p + k] for pocket p. The TAP controls test, so its flops stay out: those
+# with the asynchronous TAP reset by rule, the others by name.
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST_PORT := $(shell echo "8 * ($(LANE_COUNT) / 2)" | bc)
+export SCAN_OUTPUT_LOCKUP = 1
+export SCAN_EXCLUDE = u_tap.*
+export SCAN_LANE_PAIRS := $(shell for pocket in $$(seq 0 $$(( $(LANE_COUNT) / 2 - 1 ))); do \
+  echo "g_lane[$$(( 2 * pocket + 1 ))].g_present.u_lane g_lane[$$(( 2 * pocket ))].g_present.u_lane $$(( 8 * pocket ))"; done)
+
 # PLACEMENT
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/zdec/place_start.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/zdec/place_end.tcl
 export PLACE_DENSITY = 0.60
 export SKIP_REPORT_METRICS = 1
 
-# FINAL REPORT
+# DETAILED ROUTE
+# The router's iterations are capped, so that a route that cannot close ends with its violations counted
+# rather than running on.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/zdec/route_detail.tcl
+export DETAILED_ROUTE_END_ITERATION = 20
+# Fill is placed by the detailed route's hook (route_detail.tcl), so the flow's own fill step is skipped.
+export TOP_FILL_CELLS = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6,$(cell)_ASAP7_75t_R)
+export FILL_CELLS =
+
+# FINAL REPORT AND GDS
+# The lanes' GDS is merged in; their SRAMs have no layout in the kit.
 export PRE_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/zdec/layer_rc.tcl
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/zdec/route_final.tcl
+export LANE_GDS ?= $(PROJECT_DIR)/build/zdec_lane/final/zdec_lane.gds
+export ADDITIONAL_GDS = $(LANE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # CLOCK TREE
 # The tree is built without the flow's own repair. The repair hook reads the SDC again once the tree stands,
