@@ -90,7 +90,9 @@ set_output_delay -clock tck -min 0 [get_ports tdo]
 
 # SCAN
 # Scan data is timed against the clock of each mode; in shift it follows the 10 ns shift cycle, in the other
-# modes the scan outputs still toggle and get the page output's budget.
+# modes the scan outputs still toggle and get the page output's budget. Every scan output leaves through a
+# lockup latch that opens on the falling edge, a lane's own or the top's, so outside shift the outputs
+# count from that edge, as at the lane's scan outputs.
 if {$top_mode eq "shift"} {
   set_input_delay {*}$core_side -max 4000 [get_ports scan_in*]
   set_input_delay {*}$core_side -min 0 [get_ports scan_in*]
@@ -99,8 +101,8 @@ if {$top_mode eq "shift"} {
 } else {
   set_input_delay {*}$core_side -max 480 [get_ports scan_in*]
   set_input_delay {*}$core_side -min 0 [get_ports scan_in*]
-  set_output_delay {*}$core_side -max 480 [get_ports scan_out*]
-  set_output_delay {*}$core_side -min 0 [get_ports scan_out*]
+  set_output_delay {*}$core_side -clock_fall -max 480 [get_ports scan_out*]
+  set_output_delay {*}$core_side -clock_fall -min 0 [get_ports scan_out*]
 }
 
 # RESETS
