@@ -51,6 +51,8 @@ include flow/zdec/route.mk
 
 # OWN CHECKS
 include tests/checks.mk
+include tests/bist/bist.mk
+include tests/scan/top_scan.mk
 
 lane-synth: $(BUILD)/zdec_lane/synth/synth.v
 lane-place: $(BUILD)/zdec_lane/place/zdec_lane.def

@@ -7,7 +7,7 @@ module reset_x_top_tb;
   localparam real AXIL_HALF = 1.25;       // core clock divided by two, rising edges aligned
   localparam real TCK_HALF = 10.0;        // 20 ns TAP clock
   localparam real TCK_PHASE = 3.3;        // TCK is asynchronous, so its edges fall between the core edges
-  localparam int CORE_RESET_CYCLES = 4;   // rst_n minimum, clk cycles
+  localparam int CORE_RESET_CYCLES = 8;   // rst_n minimum, clk cycles
   localparam int AXIL_RESET_CYCLES = 4;   // axil_rst_n minimum, axil_clk cycles
   localparam real TAP_RESET_NS = 20.0;    // trst_n minimum
   localparam int KNOWN_AFTER = 0;         // cycles of each clock after its release before its check starts

@@ -18,7 +18,7 @@ def main():
     chains = read_report(args.report)
     if args.chain not in chains:
         sys.exit(f"break chain: the report has no chain {args.chain}")
-    flops = [name for kind, name in chains[args.chain] if kind == "flop"]
+    flops = [name for kind, name, _ in chains[args.chain] if kind == "flop"]
     position = args.position if args.position is not None else len(flops) // 2
     if not 1 <= position < len(flops):
         sys.exit(f"break chain: position {position} is outside 1 to {len(flops) - 1}")
