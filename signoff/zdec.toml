@@ -1,4 +1,4 @@
-include = "signoff/zdec.limits.toml"
+include = ["signoff/zdec.limits.toml", "signoff/zdec_bumps.toml"]
 design = "designs/zdec.json"
 
 [files]

@@ -43,8 +43,9 @@ export MACRO_PLACE_HALO = 0 0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/zdec/tapcell.tcl
+export PRE_PDN_TCL = $(PROJECT_DIR)/flow/zdec/pdn_start.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/zdec/pdn.tcl
-export POST_PDN_TCL = $(PROJECT_DIR)/flow/zdec/bumps.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/zdec/pdn_end.tcl
 
 # ROUTING LAYERS
 # M8 and M9 carry supply only.
@@ -77,9 +78,7 @@ export SKIP_REPORT_METRICS = 1
 # rather than running on.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/zdec/route_detail.tcl
 export DETAILED_ROUTE_END_ITERATION = 20
-# Fill is placed by the detailed route's hook (route_detail.tcl), so the flow's own fill step is skipped.
-export TOP_FILL_CELLS = $(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6,$(cell)_ASAP7_75t_R)
-export FILL_CELLS =
+export TOP_FILL_CELLS = $(foreach vt,R L,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6,$(cell)_ASAP7_75t_$(vt)))
 
 # FINAL REPORT AND GDS
 # The lanes' GDS is merged in; their SRAMs have no layout in the kit.

@@ -24,6 +24,8 @@ if {$::lane_insertion == 0} {
   puts "clock tree: the view gives no insertion delay, so the lanes' clk pins are balanced as registers"
 }
 
+source [file join [file dirname [info script]] clock_trunk.tcl]
+
 # LANE COVERS
 # The flow legalizes the tree's cells and its own repairs, and with the lanes' outlines in place it would
 # push every top cell out of the notches. The bar and arm stand in for each lane until the repair is done.

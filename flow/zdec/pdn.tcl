@@ -22,6 +22,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # LANE PINS
 # The lanes' supply pins are their M6 straps. The M7 straps cross them and drop vias at a wider cut pitch,
-# since the default V6 arrays break the spacing rule.
-define_pdn_grid -name lanes -macro -cells {zdec_lane} -voltage_domains CORE
+# since the default V6 arrays break the spacing rule. The lanes are covered while the grid is built, and
+# the bar of each cover carries the lane's supply pins.
+define_pdn_grid -name lanes -macro -cells {zdec_lane_bar} -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078

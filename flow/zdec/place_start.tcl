@@ -17,6 +17,7 @@ set lane_width [[$db findMaster zdec_lane] getWidth]
 set lane_height [[$db findMaster zdec_lane] getHeight]
 # The rows stop 1 um short of each lane.
 set halo $dbu
+set spine_band [expr {12 * $dbu}]
 
 set lane_numbers {}
 foreach inst [$block getInsts] {
@@ -43,23 +44,35 @@ foreach inst [$block getInsts] {
   odb::dbBox_create $region $x1 $y1 $x2 $y2
   $region setRegionType INCLUSIVE
   dict set groups $pocket [odb::dbGroup_create $region pocket_$pocket]
-  dict lappend members $pocket g_pocket\[$pocket\].u_spine_stage g_lane\[$lane\].g_present.u_lane_stage
+  dict lappend members $pocket g_lane\[$lane\].g_present.u_lane_stage
+
+  # The spine stage holds the shared buses to the next pockets, so it keeps to a band about the spine
+  # channel. Placed anywhere in the pocket, its buses to the neighbours were routed across the lanes'
+  # arms, where M2 to M6 belong to the lanes.
+  set spine_y1 [expr {[$box yMin] + $lane_height - $spine_band}]
+  set spine_y2 [expr {[$box yMin] + $lane_height + round($::env(LANE_CHANNEL) * $dbu) + $spine_band}]
+  set spine_region [odb::dbRegion_create $block spine_$pocket]
+  odb::dbBox_create $spine_region $x1 $spine_y1 $x2 $spine_y2
+  $spine_region setRegionType INCLUSIVE
+  dict set groups spine_$pocket [odb::dbGroup_create $spine_region spine_$pocket]
+  dict lappend members spine_$pocket g_pocket\[$pocket\].u_spine_stage
   if {[expr {$lane + 1}] in $lane_numbers} {
     dict lappend members $pocket g_lane\[[expr {$lane + 1}]\].g_present.u_lane_stage
   }
 }
 
-set pockets [dict size $groups]
+set pocket_numbers [lsort -integer [lsearch -all -inline -regexp [dict keys $groups] {^[0-9]+$}]]
+set pockets [llength $pocket_numbers]
 if {$pockets == 0} {
   error "pockets: no lane in the lower row"
 }
 set columns [lsort -integer -unique [lmap lane $lane_numbers {expr {$lane / 2}}]]
-if {$columns ne [lsort -integer [dict keys $groups]] || [lindex $columns end] != $pockets - 1} {
+if {$columns ne $pocket_numbers || [lindex $columns end] != $pockets - 1} {
   error "pockets: lanes [lsort -integer $lane_numbers] do not fill columns 0 to [expr {$pockets - 1}]"
 }
 set middle [expr {($pockets - 1) / 2}]
-dict lappend members 0 u_dispatch
-dict lappend members $middle u_regs u_tap u_mbist u_event_count u_axil_reset
+dict lappend members 0 u_dispatch dispatch_release
+dict lappend members $middle u_regs u_tap u_mbist u_event_count u_axil_reset gathered_done gathered_fail
 dict lappend members [expr {$pockets - 1}] u_collect
 puts "pockets: $pockets pockets, dispatcher in 0, registers in $middle, collector in [expr {$pockets - 1}]"
 
@@ -70,7 +83,8 @@ foreach inst [$block getInsts] {
   set name [string map {\\ ""} [$inst getName]]
   dict for {pocket prefixes} $members {
     foreach prefix $prefixes {
-      if {[string first "$prefix." $name] == 0} {
+      # A unit is matched by its module's name, a register of the top itself by its own name.
+      if {[string first "$prefix." $name] == 0 || [string first "$prefix\[" $name] == 0} {
         [dict get $groups $pocket] addInst $inst
         dict incr placed_in $pocket
         dict incr matched $prefix
@@ -131,3 +145,4 @@ for {set pass 0} {$pass < 4} {incr pass} {
 dict for {pocket count} $placed_in {
   puts "pockets: pocket $pocket holds $count cells"
 }
+

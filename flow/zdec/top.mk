@@ -17,6 +17,12 @@ top-timing: $(TOP_WORK)/place/timing.rpt
 top-route-trial: $(TOP_WORK)/place/route_trial.log
 top-image: $(TOP_WORK)/place/zdec.png
 
+# LANE ABSTRACT
+# With the whole L blocked on M1 to M6, as the plan has it, the top's global route left 9,000 to 13,000
+# overflowing edges across the lanes' arms (runs/top_route.rst). This pass therefore lets the top use the
+# tracks that the lane leaves free; an empty LANE_ABSTRACT_ARGS writes the blocked abstract.
+LANE_ABSTRACT_ARGS ?= --open-tracks
+
 # The top takes its lane views from the routed lane, whose database is written with its final DEF.
 ifeq ($(LANE_ODB),$(LANE_ROUTED_DB))
 $(LANE_ODB): $(BUILD)/zdec_lane/final/zdec_lane.def ;

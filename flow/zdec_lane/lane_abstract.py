@@ -5,17 +5,19 @@ import sys
 # The lane owns M1 to M6 over its L, so the top's router may use those layers only in the notch and on
 # the short stretch between each pin and the notch edge. The abstract's grown shapes leave gaps between the
 # lane's wires, and merged they close that stretch, so every obstruction on M1 to M6 is replaced here. The
-# whole L is blocked, less a corridor from 0.2 um round each pin to the notch edge, on the pin's layer and
-# the layers below and above it. Within a corridor the lane's own shapes stay as they are, less the pin
-# itself, which the lane's wire to it covers. With corridors only one spacing wider than their pins, the
-# router found no access to any pin. Shapes on other layers inside the L are dropped, since no cut or
-# implant of the top can reach them without the metal above or below.
+# whole L is blocked, less a corridor round each pin to the notch edge, on M2 to M6. A corridor reaches
+# 0.2 um past the pin's inner end and 0.3 um to either side, so that the corridors of neighbouring pins
+# join into one band along the edge. Within the band the lane's own shapes stay as they are, less the pins,
+# which the lane's wires to them cover. With corridors only one spacing wider than their pins, the router
+# found no access to any pin. Shapes on other layers inside the L are dropped, since no cut or implant of
+# the top can reach them without the metal above or below.
 PIN = re.compile(r"^  PIN (\S+)$")
 LAYER = re.compile(r"^\s+LAYER (\S+) ;")
 RECT = re.compile(r"^\s+RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+) ;")
 SIZE = re.compile(r"^\s+SIZE ([0-9.]+) BY ([0-9.]+) ;")
 LANE_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6")
 MARGIN = 0.2
+SIDE = 0.3
 
 
 def overlaps(first, second):
@@ -44,6 +46,8 @@ def main():
     parser = argparse.ArgumentParser(description="Blocks the lane's L in its abstract, with corridors to its pins.")
     parser.add_argument("lef")
     parser.add_argument("--notch", required=True, help="file with the notch corner x y in um")
+    parser.add_argument("--open-tracks", action="store_true",
+                        help="keep the lane's own shapes as obstructions and open only the pins")
     args = parser.parse_args()
 
     with open(args.notch) as notch_file:
@@ -90,19 +94,51 @@ def main():
         if supply:
             continue
         if abs(notch_x - x2) < 0.5 and y1 >= notch_y:
-            corridor = (x1 - MARGIN, y1 - MARGIN, notch_x, y2 + MARGIN)
+            corridor = (x1 - MARGIN, y1 - SIDE, notch_x, y2 + SIDE)
         elif abs(notch_y - y2) < 0.5 and x1 >= notch_x:
-            corridor = (x1 - MARGIN, y1 - MARGIN, x2 + MARGIN, notch_y)
+            corridor = (x1 - SIDE, y1 - MARGIN, x2 + SIDE, notch_y)
         else:
             sys.exit(f"lane abstract: pin {name} at {x1} {y1} {x2} {y2} is not at a notch edge")
-        # The layers below and above get the same corridor, so that the router may reach the pin by a via.
-        level = LANE_LAYERS.index(layer)
-        for other in LANE_LAYERS[max(level - 1, 0):level + 2]:
+        # M2 to M6 get the same corridor, so that the router may also come down to the pin from M7, which
+        # the top may use over the lanes.
+        for other in LANE_LAYERS[1:]:
             corridors[other].append(corridor)
 
-    # LANE SHAPES IN THE CORRIDORS
     start = next(index for index, line in enumerate(lines) if line.startswith("  OBS"))
     end = next(index for index in range(start + 1, len(lines)) if lines[index].startswith("  END"))
+
+    # OPEN TRACKS
+    # Every shape of the lane stays an obstruction, less the pins that the lane's wires cover, so that the
+    # top may use the tracks that the lane leaves free.
+    if args.open_tracks:
+        output = lines[:start + 1]
+        layer = None
+        cut = 0
+        for line in lines[start + 1:end]:
+            found = LAYER.match(line)
+            if found:
+                layer = found.group(1)
+            found = RECT.match(line)
+            if not found:
+                output.append(line)
+                continue
+            box = tuple(float(value) for value in found.groups())
+            pieces = [box]
+            for _, supply, pin_layer, pin_box in pins:
+                if pin_layer == layer and not supply:
+                    pieces = [piece for part in pieces for piece in subtract(part, pin_box)]
+            if pieces == [box]:
+                output.append(line)
+                continue
+            cut += 1
+            output.extend(f"      RECT  {' '.join(number(value) for value in piece)} ;" for piece in pieces)
+        output.extend(lines[end:])
+        with open(args.lef, "w") as lef_file:
+            lef_file.write("\n".join(output) + "\n")
+        print(f"lane abstract: open tracks, {cut} obstructions cut back from the pins")
+        return
+
+    # LANE SHAPES IN THE CORRIDORS
     kept = {layer: [] for layer in LANE_LAYERS}
     layer = None
     for line in lines[start + 1:end]:
