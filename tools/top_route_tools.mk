@@ -3,16 +3,17 @@
 # CLOCK TREE
 # The bound of 30 ps serves the limit between a port register and the mean arrival, and a slew of 60 ps at
 # the slow corner keeps the typical clock slew under its limit, as in the lane.
-TOP_CTS_ARGS = -max_skew 30 -max_slew 60
+# The core clock's tree is built only below the trunk's pocket taps (flow/zdec/clock_trunk.tcl).
+TOP_POCKETS = $(shell echo "$$(awk '$$1 == "zdec_lane" {count++} END {print count + 0}' $(TOP_WORK)/netlist/synth.v 2>/dev/null) / 2" | bc)
+TOP_CTS_ARGS = -max_skew 30 -max_slew 60 -sink_clustering_enable \
+  -clk_nets {$(foreach pocket,$(shell seq 0 $$(( $(TOP_POCKETS) - 1 ))),clock_pocket_$(pocket)) axil_clk tck}
 
-# Placement is only required to exist. It depends on every script in flow/zdec, these hooks too, so a
-# change to a hook would otherwise place the top again.
-$(TOP_RESULTS)/4_cts.odb: flow/zdec/cts.tcl flow/zdec/cts_repair.tcl flow/zdec/route_report.tcl \
-    $(TOP_WORK)/cover/fast/zdec_lane_bar.lib | $(TOP_WORK)/place/zdec.def
+$(TOP_RESULTS)/4_cts.odb: $(TOP_WORK)/place/zdec.def flow/zdec/cts.tcl flow/zdec/clock_trunk.tcl flow/zdec/cts_repair.tcl flow/zdec/route_report.tcl \
+    $(TOP_WORK)/cover/fast/zdec_lane_bar.lib $(TOP_WORK)/flow.sdc
 	$(TOP_ORFS) CTS_ARGS="$(TOP_CTS_ARGS)" do-cts
 
 # GLOBAL ROUTE
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/zdec/route_layers.tcl flow/zdec/route_global.tcl
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb flow/zdec/route_layers.tcl flow/zdec/route_global.tcl flow/zdec/cover.tcl
 	$(TOP_ORFS) do-grt
 
 # GLOBAL ROUTE DEF
@@ -21,3 +22,21 @@ $(TOP_ROUTED)/global_route.def: $(TOP_RESULTS)/5_1_grt.odb
 	mkdir -p $(@D)
 	echo "read_db $<; write_def $@" > $(@D)/write_global_route_def.tcl
 	$(PNR) -exit $(@D)/write_global_route_def.tcl > $(@D)/write_global_route_def.log 2>&1
+
+# DETAILED ROUTE
+# Fill goes in with the detailed route's hook, so the flow's own fill step gets no cells: it would check
+# the placement with the real lanes in place. The platform adds to FILL_CELLS, so it is emptied here.
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/zdec/route_detail.tcl
+	$(TOP_ORFS) FILL_CELLS= do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINAL REPORT, DEF AND GDS
+# The final report extracts the routed top and writes its DEF, netlist and SPEF; the GDS merge takes the
+# lanes' GDS.
+$(TOP_FINAL)/zdec.def: $(TOP_RESULTS)/5_route.odb flow/zdec/route_final.tcl flow/zdec/layer_rc.tcl
+	$(TOP_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	mkdir -p $(@D)
+	cp $(TOP_RESULTS)/6_final.def $@
+
+$(TOP_FINAL)/zdec.gds: $(TOP_FINAL)/zdec.def $(LANE_FINAL)/zdec_lane.gds
+	$(TOP_ORFS) LANE_GDS=$(abspath $(LANE_FINAL))/zdec_lane.gds do-gds
+	cp $(TOP_RESULTS)/6_final.gds $@

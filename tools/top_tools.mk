@@ -9,7 +9,7 @@ LANE_VIEW_RUN = LANE_ODB=$(LANE_ODB) LANE_VIEW_DIR=$(LANE_VIEWS) KIT_LIB=$(KIT_L
 $(LANE_VIEWS)/zdec_lane.lef: $(LANE_ODB) flow/zdec_lane/abstract.tcl flow/zdec_lane/notch.tcl flow/zdec_lane/lane_abstract.py
 	mkdir -p $(@D)
 	$(LANE_VIEW_RUN) LANE_VIEW=lef $(PNR) -exit flow/zdec_lane/abstract.tcl > $(@D)/lef.log 2>&1 || { tail -20 $(@D)/lef.log; exit 1; }
-	python3 flow/zdec_lane/lane_abstract.py $@ --notch $(@D)/zdec_lane.notch >> $(@D)/lef.log || { rm -f $@; exit 1; }
+	python3 flow/zdec_lane/lane_abstract.py $@ --notch $(@D)/zdec_lane.notch $(LANE_ABSTRACT_ARGS) >> $(@D)/lef.log || { rm -f $@; exit 1; }
 
 $(LANE_VIEWS)/zdec_lane_%.lib: $(LANE_ODB) flow/zdec_lane/abstract.tcl constraints/zdec_lane/lane.sdc $(KIT_LIB)/.done
 	mkdir -p $(@D)
@@ -27,7 +27,8 @@ TOP_ORFS = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/zdec/co
   SYNTH_NETLIST_FILES=$(abspath $(TOP_WORK))/netlist/synth.v TOP_WORK=$(abspath $(TOP_WORK)) \
   LANE_VIEWS=$(abspath $(LANE_VIEWS))
 
-TOP_PLACE_SCRIPTS = $(addprefix flow/zdec/,pins.tcl lanes.tcl tapcell.tcl pdn.tcl bumps.tcl place_start.tcl place_end.tcl \
+TOP_PLACE_SCRIPTS = $(addprefix flow/zdec/,pins.tcl lanes.tcl tapcell.tcl pdn_start.tcl pdn.tcl pdn_end.tcl bumps.tcl place_start.tcl \
+  place_end.tcl \
   cover.tcl) $(addprefix flow/common/,tapcell.tcl scan_swap.tcl scan_stitch.tcl)
 
 $(TOP_WORK)/place/zdec.def: $(TOP_WORK)/netlist/synth.v $(TOP_WORK)/flow.sdc $(TOP_WORK)/cover/zdec_lane_cover.lef \
