@@ -1,8 +1,7 @@
 # PIN SIDES
 # Stream input on the west edge and output on the east, both centred on the spine. Registers, TAP, clk
 # and rst_n on the south, centred on the channel east of the middle pocket's lanes, which leads to that
-# pocket, with clk and rst_n in the channel's mouth and the scan outputs east of them. Scan control and
-# scan inputs on the north, over the same channel.
+# pocket, with clk and rst_n in the channel's mouth. Scan pins as below.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
@@ -36,7 +35,7 @@ if {$columns > 1} {
 }
 puts [format "pins: %d lanes in %d columns, south pins centred at x = %.3f" $lanes $columns $centre_x]
 
-set sides {west {} east {} south {} north {} centre {}}
+set sides {west {} east {} south {} north {} centre {} scan_in {} scan_out {}}
 foreach term [$block getBTerms] {
   set name [$term getName]
   if {[$term getSigType] in {POWER GROUND}} {
@@ -47,7 +46,8 @@ foreach term [$block getBTerms] {
     m_axis_* {set side east}
     s_axil_* - axil_* - tck - trst_n - tms - tdi - tdo {set side south}
     scan_out* {set side scan_out}
-    test_mode - scan_en - scan_in* {set side north}
+    scan_in* {set side scan_in}
+    test_mode - scan_en {set side north}
     clk - rst_n {set side centre}
     default {error "pins: no side for port $name"}
   }
@@ -79,5 +79,30 @@ set half [expr {[llength $south] / 2}]
 spread_pins [lrange $south 0 [expr {$half - 1}]] south {M3 M5} [expr {$centre_x - 22}] [expr {$centre_x - 2}]
 spread_pins [lrange $south $half end] south {M3 M5} [expr {$centre_x + 2}] [expr {$centre_x + 22}]
 spread_pins [dict get $sides centre] south {M5 M5} [expr {$centre_x - 2}] [expr {$centre_x + 2}]
-spread_pins [dict get $sides scan_out] south {M3 M5} [expr {$centre_x + 24}] [expr {$centre_x + 52}]
-spread_pins [dict get $sides north] north {M3 M5} [expr {$centre_x - 15}] [expr {$centre_x + 15}]
+
+# SCAN PINS
+# The joined lane chains of pocket p (scan_in and scan_out [8p] to [8p + 7]) enter on the north edge over
+# that pocket and leave on the south edge under it, so that each runs straight across its two lanes. With
+# all scan pins at the middle channel, the chains of the outer pockets ran 300 to 350 um along the edges.
+# The top's own chains keep the middle, with the scan controls.
+set pockets [expr {$lanes / 2}]
+set own_in {}
+set own_out {}
+foreach {side own} {scan_in own_in scan_out own_out} {
+  set edge [expr {$side eq "scan_in" ? "north" : "south"}]
+  set by_pocket {}
+  foreach name [dict get $sides $side] {
+    regexp {\[(\d+)\]} $name -> index
+    if {$index < 8 * $pockets} {
+      dict lappend by_pocket [expr {$index / 8}] $name
+    } else {
+      lappend $own $name
+    }
+  }
+  dict for {pocket names} $by_pocket {
+    set pocket_x [expr {$first_x + $pocket * $column_pitch + $lane_width * 5.0 / 6.0}]
+    spread_pins $names $edge {M3 M5} [expr {$pocket_x - 8}] [expr {$pocket_x + 8}]
+  }
+}
+spread_pins $own_out south {M3 M5} [expr {$centre_x + 24}] [expr {$centre_x + 32}]
+spread_pins [concat [dict get $sides north] $own_in] north {M3 M5} [expr {$centre_x - 8}] [expr {$centre_x + 8}]

@@ -2,11 +2,13 @@
 # The lanes own M2 to M6 over their L, so a top cell in a plain channel or in the die margin reaches a
 # pocket only round a lane. Repair buffers legalized there drew routes straight across the lanes' arms.
 # Rows are therefore kept only in the pockets, in a band about the spine, in the margins at the south and
-# north pins, where the ports' buffers stand, and on the clock trunk's riser.
+# north pins and under each pocket's scan pins, where the ports' buffers stand, and on the clock trunk's
+# riser.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set spine_band [expr {12 * $dbu}]
 set pin_reach [expr {60 * $dbu}]
+set scan_reach [expr {12 * $dbu}]
 set channel [expr {round($::env(LANE_CHANNEL) * $dbu)}]
 set lane_boxes {}
 foreach inst [$block getInsts] {
@@ -66,6 +68,19 @@ proc cut_intervals {pieces holes} {
   return $pieces
 }
 
+proc merge_intervals {pieces} {
+  set merged {}
+  foreach piece [lsort -integer -index 0 $pieces] {
+    lassign $piece piece_x1 piece_x2
+    if {[llength $merged] && $piece_x1 <= [lindex $merged end 1]} {
+      lset merged end 1 [expr {max([lindex $merged end 1], $piece_x2)}]
+    } else {
+      lappend merged $piece
+    }
+  }
+  return $merged
+}
+
 set removed 0
 set kept 0
 foreach row [$block getRows] {
@@ -79,6 +94,12 @@ foreach row [$block getRows] {
   set x2 [$box xMax]
   if {[$box yMax] <= $lower_y || $y >= $upper_top} {
     set pieces [list [list [expr {max($x1, $pin_x - $pin_reach)}] [expr {min($x2, $pin_x + $pin_reach)}]]]
+    foreach lane_box $lane_boxes {
+      lassign $lane_box lane_x1 lane_x2
+      set pocket_x [expr {($lane_x1 + 5 * $lane_x2) / 6}]
+      lappend pieces [list [expr {$pocket_x - $scan_reach}] [expr {$pocket_x + $scan_reach}]]
+    }
+    set pieces [merge_intervals $pieces]
   } elseif {[$box yMax] <= $band_low || $y >= $band_high} {
     set pieces [cut_intervals [list [list $x1 $x2]] $blocked_gaps]
   } else {
