@@ -8,7 +8,7 @@ SRAM_MODELS := $(wildcard tb/models/*.v)
 include tools/checks_tools.mk
 
 .PHONY: scan-shift-lane scan-shift-lane-broken reset-x-lane reset-x-lane-broken reset-x-top reset-x-top-broken
-.PHONY: scan-wire-lane scan-wire-lane-broken flat-timing-lane flat-timing-lane-broken flat-timing-top
+.PHONY: scan-wire-lane scan-wire-top scan-wire-lane-broken flat-timing-lane flat-timing-lane-broken flat-timing-top
 
 # KIT CELL MODELS
 # The kit's behavioural models cover the RVT cells only. LVT and SLVT cells have the same functions, so the
@@ -44,6 +44,7 @@ reset-x-lane: $(CHECK_CELLS) $(BUILD)/zdec_lane/synth/synth.v $(LANE_CHECKS)/pla
 	$(RESET_X_LANE_RUN) --design designs/zdec_lane.json --work $(LANE_CHECKS)/reset_x_rtl || status=1; \
 	$(RESET_X_LANE_RUN) --netlist $(BUILD)/zdec_lane/synth/synth.v --work $(LANE_CHECKS)/reset_x_synth || status=1; \
 	$(RESET_X_LANE_RUN) --netlist $(LANE_CHECKS)/placed.v --work $(LANE_CHECKS)/reset_x_placed || status=1; \
+	$(RESET_X_LANE_RUN) --netlist $(LANE_RESULTS)/6_final.v --work $(LANE_CHECKS)/reset_x_final || status=1; \
 	exit $$status
 
 # The same run on a copy of the RTL in which the BIST fail bits keep their state in reset must fail on them.
@@ -57,12 +58,15 @@ reset-x-lane-broken: $(CHECK_CELLS)
 RESET_X_TOP_RUN = python3 tests/reset/run_reset_x.py --testbench tests/reset/reset_x_top_tb.sv \
   --cells $(CHECK_CELLS) --macros $(SRAM_MODELS) --simulator "$(RESET_X_TOP_SIM)"
 
-# The netlist run takes the top's synthesized netlist with the placed lane netlist in every lane.
+# The netlist runs take the top's synthesized netlist with the placed lane netlist in every lane, and the
+# final netlists of both levels. The final netlists are only required to exist.
 reset-x-top: $(CHECK_CELLS) $(TOP_WORK)/netlist/synth.v $(LANE_CHECKS)/placed.v
 	status=0; \
 	$(RESET_X_TOP_RUN) --design designs/zdec.json --work $(TOP_CHECKS)/reset_x_rtl || status=1; \
 	$(RESET_X_TOP_RUN) --netlist $(TOP_WORK)/netlist/synth.v $(LANE_CHECKS)/placed.v \
 	  --work $(TOP_CHECKS)/reset_x_netlist || status=1; \
+	$(RESET_X_TOP_RUN) --netlist $(TOP_RESULTS)/6_final.v $(LANE_RESULTS)/6_final.v \
+	  --work $(TOP_CHECKS)/reset_x_final || status=1; \
 	exit $$status
 
 # The same run on a copy of the registers in which the read response valid keeps its state in reset must
@@ -80,6 +84,12 @@ SCAN_WIRE = openroad -python -exit scripts/scan_wire.py
 scan-wire-lane: $(LANE_FINAL)/zdec_lane.def
 	mkdir -p $(OWN_CHECKS)/scan_wire_lane
 	$(SCAN_WIRE) --def $< --nets $(OWN_CHECKS)/scan_wire_lane/nets.tsv
+
+# TOP SCAN-ONLY WIRE
+# The lanes are blocks here, so their scan pins count as the top's scan loads and their own wire is not read.
+scan-wire-top: $(TOP_FINAL)/zdec.def
+	mkdir -p $(OWN_CHECKS)/scan_wire_top
+	$(SCAN_WIRE) --def $< --lef $(LANE_VIEWS)/zdec_lane.lef --nets $(OWN_CHECKS)/scan_wire_top/nets.tsv
 
 # A copy with 2,000 um of fake wire on scan_in[0] must read exactly that much more scan wire, and fail at a
 # limit between the two shares that the good layout meets. The limit is taken from the good run, so the
