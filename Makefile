@@ -70,14 +70,37 @@ CI_LOGS = $(BUILD)/ci
 ci:
 	mkdir -p $(CI_LOGS)
 	@status=0; \
-	signoff run signoff/zdec_lane.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_lane > $(CI_LOGS)/lane.log 2>&1 & lane=$$!; \
-	signoff run signoff/zdec.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci_top > $(CI_LOGS)/top.log 2>&1 & top=$$!; \
+	signoff run signoff/zdec_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_lane > $(CI_LOGS)/lane.log 2>&1 & lane=$$!; \
+	signoff run signoff/zdec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top > $(CI_LOGS)/top.log 2>&1 & top=$$!; \
 	$(MAKE) lane-place check-floorplan lane-checks lane-eq lane-early || status=1; \
 	$(MAKE) lane-views top-netlist LANE_ODB=$(LANE_RESULTS)/3_place.odb || status=1; \
 	signoff run signoff/zdec.toml --early $(BUILD)/zdec/netlist/synth.v --out $(BUILD)/signoff/zdec.early || status=1; \
 	wait $$lane || status=1; \
 	wait $$top || status=1; \
 	tail -n 3 $(CI_LOGS)/lane.log $(CI_LOGS)/top.log; \
+	exit $$status
+
+# SIGN-OFF
+# Both levels from the committed files to GDS, the sign-off command on each, and then the project's own
+# checks on the final databases. Every step runs even when an earlier one fails, so that one run shows all
+# that is open; the target fails if any of them did.
+OWN_SIGNOFF_CHECKS = check-floorplan lane-checks top-check top-bumps-check vt-share vt-share-broken \
+  scan-shift-lane scan-shift-lane-broken scan-shift-top scan-shift-top-broken bist-sim-top bist-sim-top-broken \
+  reset-x-lane reset-x-top reset-x-lane-broken reset-x-top-broken scan-wire-lane scan-wire-lane-broken \
+  scan-wire-top flat-timing-lane flat-timing-lane-broken flat-timing-top
+.PHONY: signoff
+signoff:
+	mkdir -p $(BUILD)/signoff
+	@status=0; \
+	$(MAKE) lane-gds lane-views || status=1; \
+	signoff run signoff/zdec_lane.toml --out $(BUILD)/signoff/zdec_lane > $(BUILD)/signoff/zdec_lane.log 2>&1 || status=1; \
+	tail -n 1 $(BUILD)/signoff/zdec_lane.log; \
+	$(MAKE) top-gds || status=1; \
+	signoff run signoff/zdec.toml --out $(BUILD)/signoff/zdec > $(BUILD)/signoff/zdec.log 2>&1 || status=1; \
+	tail -n 1 $(BUILD)/signoff/zdec.log; \
+	for check in $(OWN_SIGNOFF_CHECKS); do \
+	  $(MAKE) $$check > $(BUILD)/signoff/$$check.log 2>&1 && echo "PASS $$check" || { echo "FAIL $$check"; status=1; }; \
+	done; \
 	exit $$status
 
 clean:

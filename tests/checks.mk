@@ -109,12 +109,25 @@ scan-wire-lane-broken: $(LANE_FINAL)/zdec_lane.def
 	awk "BEGIN { added = $(call scan_wire_um,$(SCAN_WIRE_BROKEN)/bad.log) - $(call scan_wire_um,$(SCAN_WIRE_BROKEN)/good.log); \
 	  print \"added scan wire read:\", added, \"um\"; exit !(added > 1999.9 && added < 2000.1) }"
 
+# SLVT SHARE
+# Each level's final DEF; the case in tests/cases/vt_share holds half its logic cells in SLVT and must fail.
+.PHONY: vt-share vt-share-broken
+vt-share: $(LANE_FINAL)/zdec_lane.def $(TOP_FINAL)/zdec.def
+	status=0; \
+	python3 scripts/vt_share.py --def $(LANE_FINAL)/zdec_lane.def || status=1; \
+	python3 scripts/vt_share.py --def $(TOP_FINAL)/zdec.def || status=1; \
+	exit $$status
+
+vt-share-broken:
+	! python3 scripts/vt_share.py --def tests/cases/vt_share/bad.def
+
 # FLAT TIMING
 # One session per corner and mode. Each level's final netlist and parasitics come from its sign-off run, and
 # the lane's SPEF is read under every lane instance of the top.
 LANE_SIGNOFF := $(BUILD)/signoff/zdec_lane
 TOP_SIGNOFF := $(BUILD)/signoff/zdec
-FLAT_MODES ?= func
+FLAT_LANE_MODES ?= func shift capture bist
+FLAT_TOP_MODES ?= func shift capture bist tap
 FLAT_CORNERS := SS FF
 FLAT_TIMING = sta -no_splash -threads 2 -exit scripts/flat_timing.tcl
 flat_libs = $(filter-out %_250407.lib,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,RVT LVT SLVT,\
@@ -140,7 +153,7 @@ need_files = missing=""; for file in $(2); do test -f $$file || missing="$$missi
 flat-timing-lane: $(KIT_LIB)/.done
 	@$(call need_files,$@,$(LANE_FLAT_INPUTS))
 	status=0; \
-	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	$(foreach mode,$(FLAT_LANE_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  $(call flat_lane_run,$(corner),$(LANE_SIGNOFF)/layout/final.v,$(LANE_SIGNOFF)/parasitics/$(corner).spef,\
 	    constraints/zdec_lane/$(mode).sdc,$(OWN_CHECKS)/flat_timing_lane/$(mode)_$(corner)) || status=1; \
 	  grep "^flat timing: [a-z]* worst\|^PASS\|^FAIL" $(OWN_CHECKS)/flat_timing_lane/$(mode)_$(corner)/run.log;)) \
@@ -163,7 +176,7 @@ flat-timing-lane-broken: $(KIT_LIB)/.done
 flat-timing-top: $(KIT_LIB)/.done
 	@$(call need_files,$@,$(TOP_FLAT_INPUTS) $(LANE_FLAT_INPUTS))
 	status=0; \
-	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
+	$(foreach mode,$(FLAT_TOP_MODES),$(foreach corner,$(FLAT_CORNERS),\
 	  $(call flat_top_run,$(corner),constraints/zdec/$(mode).sdc,$(OWN_CHECKS)/flat_timing_top/$(mode)_$(corner)) || status=1; \
 	  grep "^flat timing: [a-z]* worst\|^PASS\|^FAIL" $(OWN_CHECKS)/flat_timing_top/$(mode)_$(corner)/run.log;)) \
 	exit $$status
