@@ -54,6 +54,16 @@ output_ns = [0.0, 4.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Scan ports outside shift: they carry no function there and keep the page output's budget, the outputs
+# counted from the falling edge on which their lockup latches open.
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "capture", "bist", "tap"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # Shift and capture: the stream, register and TAP ports keep their functional budgets, because the tester
 # drives them from the same pins.
 [[timing.port]]
@@ -120,6 +130,19 @@ name = "*"
 modes = ["func", "shift", "capture", "bist", "tap"]
 driver = "BUFx2_ASAP7_75t_R"
 
+# Lockup latches, on every chain's clock change and scan output and where lane chains join in a pocket
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*", "scan_join_lockup_*"]
+reason = "lockup latches added by the scan stitching; they are transparent only in shift, and every chain is flushed by the project's scan shift simulation"
+
+# AXI4-Lite inputs that the register block does not use
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_arprot", "s_axil_awprot",
+  "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]", "s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]"]
+reason = "registers are 32-bit words, so the byte address bits are not decoded; the slave grants every access whatever its protection; the only writable field, the lane enable mask, is bits 5 to 0 of CONTROL, in the first byte lane"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -132,6 +155,23 @@ scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
 modes = ["func", "bist", "tap"]
 reason = "each reset is asserted asynchronously and released through a two-stage synchronizer of its clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.status", "u_tap.bist_request"]
+reason = "BIST status into tck and the BIST start request into clk, each bit through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.bist_lane_mask", "u_tap.bist_request", "u_tap.ir", "u_tap.state", "u_tap.tdo"]
+reason = "trst_n clears the TAP controller, instruction register and BIST request asynchronously, with tck stopped if need be, and is released while tms is high or tck is stopped"
+
+[[crossing]]
+scheme = "static"
+from = ["u_tap.bist_lane_mask"]
+to = ["u_mbist.session_mask"]
+reason = "quasi-static lane mask, sampled only when a BIST session begins, at least two core edges after the TAP update that raised the request, on a path bounded to one core period"
 
 [power]
 workload = "test=workload"

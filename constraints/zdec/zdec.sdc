@@ -83,10 +83,11 @@ set_output_delay {*}$register_side -min 0 [get_ports {s_axil_awready s_axil_wrea
 
 # TAP
 # TDO changes on the falling edge of tck and is taken on the next rising edge.
-set_input_delay -clock tck -max 8000 [get_ports {tms tdi}]
-set_input_delay -clock tck -min 0 [get_ports {tms tdi}]
-set_output_delay -clock tck -max 8000 [get_ports tdo]
-set_output_delay -clock tck -min 0 [get_ports tdo]
+set tap_side [at_mean_arrival tck]
+set_input_delay {*}$tap_side -max 8000 [get_ports {tms tdi}]
+set_input_delay {*}$tap_side -min 0 [get_ports {tms tdi}]
+set_output_delay {*}$tap_side -max 8000 [get_ports tdo]
+set_output_delay {*}$tap_side -min 0 [get_ports tdo]
 
 # SCAN
 # Scan data is timed against the clock of each mode; in shift it follows the 10 ns shift cycle, in the other
