@@ -199,3 +199,20 @@ specification. None of these changes has had a review of its own.
      - Counts now fall before a page is collected, so the FIFO can hold one entry more than two a lane.
        Next to its reader the head and the pop stay inside one pocket.
      - message model (entries exceed the counts by at most one), pipeline model (FIFO bound), top ``order``
+   * - The top routes over the lanes on M2 to M6, on the tracks that the lane's own shapes leave free. The
+       plan keeps these layers to the lane over its L, with the top's east-west wiring in the spine.
+     - With the L blocked in the lane's abstract, global route left 6,600 to 13,100 overflowing edges across
+       the lanes' arms, and the plan's count of about 300 spine wires against 641 raw tracks left out the
+       track adjustment, the supply vias and the pockets' own wiring. This is open. The coupling between
+       the top's wires and the lane's is in neither level's extraction.
+     - top route record (T5), sign-off routing and DRC on the merged GDS
+   * - The top's core clock runs on a trunk of its own along the spine, with a short branch to the lanes'
+       clk pins and a longer one to each pocket's registers.
+     - The tree builder's tree crossed the lanes and came out up to 230 ps later at global route than it
+       had estimated, which left 5,000 hold buffers.
+     - top route record (T5), top sign-off hold in every mode
+   * - The joined lane chains' scan pins stand over and under their own pocket.
+     - With all scan pins at the middle channel the outer pockets' chains ran 300 to 350 um along the die
+       edges. Even so, the top's scan-only wire (about 36 mm) is far above the plan's estimate of 8 mm,
+       because the enable tree and the branches of shared nets were left out of it.
+     - ``make scan-wire-top``

@@ -811,9 +811,11 @@ Test logic
 
 - Full scan. Every flop but the TAP's is a scan flop. ASAP7's scan flop has only QN, so chains invert.
 - Eight chains per lane and four at the top, each level balanced within 10 flops and stitched by placement
-  after global placement. The lane's chains hold 1,405 to 1,406 flops each at placement. Chain k of an upper
-  lane and chain k of the lower lane facing it are joined in their pocket, which gives 24 lane chains with
-  six lanes and 4 top chains, in on the north edge and out on the south.
+  after global placement. The lane's chains hold 1,269 flops each. Chain k of an upper lane and chain k of
+  the lower lane facing it are joined in their pocket through a lockup latch, which gives 24 lane chains of
+  2,538 flops with six lanes (``scan_in`` and ``scan_out`` [8p] to [8p + 7] for pocket p, on the north and
+  south edges over and under that pocket) and four top chains of 649 to 650 flops on [24] to [27]. The
+  TAP's flops stay out of the chains.
 - Lockup latches (DLLx1) where a chain changes clock (``clk`` to ``axil_clk``) and at every lane scan output,
   inside the lane.
 - Clock gating with ICGx cells and SE on ``scan_en``: coarse gates per unit behind ``clock_gate``, fine gates
@@ -892,16 +894,29 @@ Top floorplan
   and scan) against 641 raw tracks in the 10 um channel. Separate links for every lane would need up to 940
   and do not fit.
 - Pins: stream input on the west edge, stream output on the east, AXI4-Lite and TAP on the south, ``clk``
-  and ``rst_n`` at the south centre, scan inputs on the north and scan outputs on the south.
+  and ``rst_n`` at the south centre, scan inputs on the north and scan outputs on the south, those of the
+  joined lane chains over and under their pocket.
+- Rows stand only in the pockets, in a band of 12 um about the spine channel, in the die margins at the pins
+  and on the clock trunk's riser. A repair buffer left in a plain channel can reach a pocket only round a
+  lane, and the first routes drew such wires straight across the lanes' arms.
+- With the lane's L blocked on M1 to M6 in its abstract, the top's global route left 6,600 to 13,100
+  overflowing edges, most of them across the lanes' arms, so the spine and the pockets do not hold the top's
+  wiring as estimated above. The first complete route therefore lets the top use the tracks that the lane
+  leaves free on M2 to M6 between the lane's own shapes. This departs from the plan and stays open (see the
+  design review).
 - The hardened lane is a rectangle to the placer and to sign-off. Where a check reads the lane by its
   bounding box, the project's own check that no top instance overlaps the lane's L stands in.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-Each lane has its own clock tree from its ``clk`` pin on the notch edge. The top's tree starts at the south
-centre pin, runs north to the spine and along it, and balances the pocket registers against the lanes'
-insertion delay, taken from the lane's timing view. ``axil_clk`` has its own pin and feeds only the register
+Each lane has its own clock tree from its ``clk`` pin on the notch edge, with an insertion delay of about
+394 ps at SS and 216 ps at FF in the lane's timing views. The top's core clock runs on a trunk of its own
+from the south centre pin up the channel to the spine (four buffers) and along the spine to each pocket.
+Each pocket gets two taps: the lanes' ``clk`` pins hang on a branch of two buffers and the pocket's
+registers on a branch of ten, below which the tree builder builds the pocket's own tree. The longer branch
+stands in for the lane's insertion delay. Built by the tree builder across the die, the top's tree came out
+up to 230 ps later at global route than it had estimated, because its wires must go round the lanes. ``axil_clk`` has its own pin and feeds only the register
 block in the middle pocket. ``tck`` feeds only the TAP.
 
 Power
@@ -915,6 +930,13 @@ Power
   plan's estimate of 275 mW in all assumed the planned instance count and no longer applies.
 - Static drop scales with current, so 3% at 1.25 times the workload power is 2.4% at the workload power. The
   levels' drops add, so it is shared as 0.8% in the lane and 1.6% at the top.
+
+RTL freeze
+----------
+
+The RTL is frozen at the commit that brings this section. The first full pass took both levels to GDS and
+through sign-off with no RTL change. After the freeze an RTL change needs a reason from a report, a review
+finding or a failing test, named in its commit.
 
 Port budgets
 ------------
