@@ -90,9 +90,40 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
      - not run
      - not run
      - 10,625 top cells, 27,837 instances
+   * - L5
+     - 173999e
+     - lane
+     - GDS, sign-off (extracted, all corners and modes), pins 0.1 um inside the notch edge
+     - +41.2
+     - 0
+     - +10.9 (FF)
+     - 0 over track capacity
+     - 0
+     - 57,126 placed cells, 192.78 um square
+   * - T5
+     - 988536d
+     - top, six lanes
+     - GDS, sign-off (every check but routing, which did not finish)
+     - 0 (every mode at SS but capture; capture -1,396 on reset ports)
+     - 0 outside capture
+     - +13.3 (flow's final report)
+     - 1 edge at global route
+     - 2 (V4 spacing)
+     - 23,849 top instances, die 620.2 x 417.4 um
+   * - T6
+     - 4967eec
+     - top, six lanes, trial
+     - GDS in a trial folder, scan pins over each pocket
+     - 0 (flow's final report)
+     - 0
+     - +18.1 (flow's final report)
+     - not recorded
+     - 0 router violations; no deck run
+     - 23,852 top instances
 
 L3 and L4 carry the same RTL: L3 is the routed and signed-off run of it. T2 is timed at SS with ideal
 clocks and placement parasitics.
 
 Records: ``trial_netlist.rst`` (L1, L2, T1 and the choice of ``LANES``), ``lane_signoff.rst`` (L3),
-``top_placement.rst`` (T2, T3).
+``top_placement.rst`` (T2, T3), ``top_route.rst`` (L5, T5, T6), ``scan_wire.rst`` (the lane's scan-only wire,
+three trial attempts).
