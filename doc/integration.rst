@@ -9,9 +9,14 @@ Hand-off views
 
 The hardened lane is built by ``make lane-gds`` and ``make lane-views``; its views are written to
 ``build/zdec_lane/views`` (LEF abstract, and Liberty for the slow, typical and fast corners, each written in
-a session of its own from an SDC without driving cells) and ``build/zdec_lane/final`` (DEF and GDS). The top
-is placed by ``make top-place``; its routing, GDS and views are not built yet. The Makefile rebuilds every
-view from the committed files. No view is committed.
+a session of its own from an SDC without driving cells and with the routed tree propagated, so that the
+Liberty carries the lane's insertion delay) and ``build/zdec_lane/final`` (DEF and GDS). The top is built by
+``make top-gds`` into ``build/zdec/final``. The Makefile rebuilds every view from the committed files. No
+view is committed.
+
+The lane's LEF keeps the lane's own shapes on M1 to M6 as obstructions and opens its pins, so that a parent
+may route on the tracks that the lane leaves free. ``make lane-views LANE_ABSTRACT_ARGS=`` writes the
+abstract that blocks the whole L instead.
 
 .. list-table::
    :header-rows: 1
@@ -20,14 +25,17 @@ view from the committed files. No view is committed.
      - Lane
      - Top
    * - netlist
-     - ``build/zdec_lane/synth/synth.v`` (synthesis), final netlist written by sign-off
-     - ``build/zdec/netlist/synth.v``
+     - ``build/zdec_lane/orfs/results/asap7/zdec_lane/base/6_final.v``
+     - ``build/zdec/orfs/results/asap7/zdec/base/6_final.v``
+   * - SPEF
+     - ``build/zdec_lane/orfs/results/asap7/zdec_lane/base/6_final.spef``, and by corner from sign-off
+     - ``build/zdec/orfs/results/asap7/zdec/base/6_final.spef``, and by corner from sign-off
    * - LEF, Liberty
      - ``build/zdec_lane/views/``
-     - not built yet
+     - not written: the top is the block that integration receives
    * - DEF, GDS
      - ``build/zdec_lane/final/``
-     - placement DEF only, ``build/zdec/place/zdec.def``
+     - ``build/zdec/final/``, the lanes' GDS merged in
    * - SDC
      - ``constraints/zdec_lane/*.sdc``
      - ``constraints/zdec/*.sdc``
@@ -86,8 +94,25 @@ is the macro of row ``b`` above.
 Scan
 ----
 
-Each lane has eight chains of its own, balanced within 10 flops and ending in a lockup latch; the scan
-flops have only an inverted output, so a chain inverts. The flow writes the chain order to the lane's
-report folder (``scan_chains.txt``). At the top, chain ``k`` of each upper lane is to be joined to chain
-``k`` of the lower lane that faces it, giving 24 lane chains and four chains of the top's own on
-``scan_in[27:0]`` and ``scan_out[27:0]``; the top's chains are not stitched yet.
+Each lane has eight chains of 1,269 flops, each ending in a lockup latch. The scan flops have only an
+inverted output, so a chain inverts. The flow writes the chain order to each level's report folder
+(``scan_chains.txt``). At the top, chain ``k`` of each upper lane is joined to chain ``k`` of the lower lane
+that faces it through a lockup latch in their pocket.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Chain
+     - Flops
+   * - ``scan_in[8p + k]``, ``scan_out[8p + k]``, ``p`` from 0 to 2, ``k`` from 0 to 7
+     - lane ``2p + 1`` chain ``k``, then lane ``2p`` chain ``k``; pins on the north and south edges over and
+       under pocket ``p``
+     - 2,538
+   * - ``scan_in[27:24]``, ``scan_out[27:24]``
+     - the top's own flops, ``clk`` then ``axil_clk``, with a lockup latch at each change and at the output
+     - 649 to 650
+
+The TAP's flops stay out of the chains. Shift with ``test_mode`` and ``scan_en`` high, ``clk`` and
+``axil_clk`` on one 10 ns waveform, and ``trst_n`` low. ``make scan-shift-top`` flushes all 28 chains
+through the final netlists.
