@@ -53,7 +53,11 @@ Hold before repair at global route then read -0.6 ps with the blocked L and -38.
 The flat timing check shows that the register branch is still short: the top's registers see the clock
 about 170 ps before the lanes' registers at SS. Paths between levels are timed right either way, since
 the lanes' views carry their insertion delay, but the ports' budgets count from the mean arrival over all
-registers, lanes included. The next route should lengthen the register branch by about seven buffers.
+registers, lanes included. A trial route with 17 buffers on the register branch (T7, in a folder of its own,
+not committed) removed the port paths from flat timing's worst list, but paths from ``clk`` registers to
+``axil_clk`` registers then missed by up to 153 ps at SS (on scan inputs, timed at the functional clocks)
+and hold by 37 ps, because ``axil_clk`` keeps a tree of its own from its pin. Both clocks of the family
+need the trunk, with the same register branch, before the branch is lengthened.
 
 Flow results
 ------------
