@@ -1,17 +1,25 @@
 name,figure,value
+zdec,bench_litheavy_from_ns,31983
+zdec,bench_litheavy_to_ns,39891
+zdec,bench_out_bytes_per_kcycle,7728
+zdec,hold_slack_ns,0.010398
+zdec,period_ns,1.25
+zdec,power_mw,282.244
+zdec,setup_slack_ns,-1.39631
+zdec,synth_cells,10727
 zdec_lane,bench_page_cycles,3109
 zdec_lane,cell_area_um2,8379.29
 zdec_lane,core_area_um2,36377.2
 zdec_lane,die_area_um2,37164.1
+zdec_lane,drc_violations,0
 zdec_lane,excepted_endpoints,0
 zdec_lane,exceptions,6
 zdec_lane,hold_slack_ns,0.010933
+zdec_lane,ir_drop_pct,0.387286
 zdec_lane,period_ns,1.25
+zdec_lane,placed_cells,57126
 zdec_lane,power_mw,46.2195
 zdec_lane,setup_slack_ns,0.041224
 zdec_lane,synth_cells,51448
 zdec_lane,timed_endpoints,84820
 zdec_lane,wire_length_um,378728
-zdec_lane,ir_drop_pct,0.387286
-zdec_lane,drc_violations,0
-zdec_lane,placed_cells,57126

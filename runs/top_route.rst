@@ -109,11 +109,31 @@ Sign-off of T5
    FAIL  drc          fail rule/V4.S.1-2-3: 2 of 'Min. spacing between V4 : 33nm' at (544.40, 200.80),
                       (138.90, 200.80)
 
-Every mode passes setup and hold at SS, TT and FF except capture, where the reset pins are timed as data
-in half a core cycle across the die. The ``routing`` check, which traces every wire, had not ended after
-more than two hours on one core when this record was written; the run is listed as not finished. Structure,
-crossings and sdc were then corrected in the configuration (commit 1127ccc) and re-run alone on the same
-layout: structure and sdc pass, crossings leaves the AXI4-Lite reset item.
+   ERROR routing      error rules: openroad had not finished after 30 minutes (patience = 3 ...)
+   FAIL  levels       fail zdec_lane: no run of its own has judged this GDS
+   OPEN  goals        fail bench_out_bytes_per_kcycle: 7728 (at least 9362) [open: six lanes ...]
+   ERROR record       error run: runs/signoff.csv has no row for zdec
+   SIGNOFF FAIL zdec (not signed off): 16 passed; failed: equiv, rtl, structure, crossings, macros,
+         routing, drc, slack, clocks, sdc, levels, record; open: placement, goals
+
+The run took 2 h 46 min, most of it in the routing check's router run, which timed out. Figures: hold
++10.4 ps (func, FF), setup met in func, shift, bist and tap at SS, TT and FF, -1,396 ps in capture;
+15,975 placed top cells, 2,269 um2 of
+top cells, die 258,913 um2; 371,305 um of wire; clock skew 104 ps and mean latency 556 ps at the top's
+registers.
+
+The lane's GDS had been written again (its content is the same, its time stamp not) after the lane's
+sign-off, so levels failed; the lane's sign-off on the new GDS passes, and levels then passes alone.
+Structure, crossings and sdc were corrected in the configuration (commit 1127ccc) and re-run alone on the
+same layout: structure and sdc pass, crossings leaves the AXI4-Lite reset item. The record row was written
+by a run of the figure checks alone with ``--record``.
+
+The whole run's power (4.9 mW) and IR drop (1.16%) left out the lanes, because levels had failed and the
+lanes' own power is taken only from a run that judged their GDS. With the lanes counted, the figure run
+gives 282 mW and a static drop of 6.85% on VDD and 5.40% on VSS against 1.6%, worst inside the lanes
+(47.9 mV at lane 5). The grid to the bumps (M9 and M8 mesh at 25 and 50 um pitch, M7 straps every 10.8 um
+on the lanes' M6 pins) is far too weak for the lanes' current, and is the next layout work besides the
+routing over the lanes.
 
 Open, with its cause:
 
