@@ -2,6 +2,7 @@
  "top": "zdec",
  "files": [
   "rtl/common/clock_gate.sv",
+  "rtl/common/lockup_latch.sv",
   "rtl/common/sync_bit.sv",
   "rtl/common/reset_sync.sv",
   "rtl/common/skid_buffer.sv",

@@ -105,13 +105,16 @@ that faces it through a lockup latch in their pocket.
    * - Ports
      - Chain
      - Flops
+     - Built
    * - ``scan_in[8p + k]``, ``scan_out[8p + k]``, ``p`` from 0 to 2, ``k`` from 0 to 7
-     - lane ``2p + 1`` chain ``k``, then lane ``2p`` chain ``k``; pins on the north and south edges over and
-       under pocket ``p``
+     - lane ``2p + 1`` chain ``k``, the latch ``g_lane[2p].g_present.u_lane_stage.g_scan_join.g_chain[k].scan_lockup``,
+       then lane ``2p`` chain ``k``; pins on the north and south edges over and under pocket ``p``
      - 2,538
+     - in the RTL; the stitching checks each join and lists it in ``scan_joins.txt``
    * - ``scan_in[27:24]``, ``scan_out[27:24]``
      - the top's own flops, ``clk`` then ``axil_clk``, with a lockup latch at each change and at the output
      - 649 to 650
+     - at layout, after global placement; the RTL ties these outputs low
 
 The TAP's flops stay out of the chains. Shift with ``test_mode`` and ``scan_en`` high, ``clk`` and
 ``axil_clk`` on one 10 ns waveform, and ``trst_n`` low. ``make scan-shift-top`` flushes all 28 chains

@@ -159,6 +159,8 @@ proc scan_chain_loads {net {via ""}} {
       lappend found [list flop $inst $entry]
     } elseif {[string match DLL* $master] && $pin eq "D"} {
       lappend found [list latch $inst $entry]
+    } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
+      lappend found [list lane $term $entry]
     } elseif {[scan_is_repeater $inst]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -184,6 +186,9 @@ proc scan_trace {in_term} {
     lassign [lindex $next 0] kind object via
     if {$kind eq "port"} {
       return [list $start_net $elements $via]
+    }
+    if {$kind eq "lane"} {
+      error "scan trace: chain from [$in_term getName] enters [[$object getInst] getName]"
     }
     if {$start_net eq ""} {
       set start_net [[$object findITerm [expr {$kind eq "flop" ? "SI" : "D"}]] getNet]
@@ -293,10 +298,33 @@ proc scan_flop_entry {inst clock_roots} {
 }
 
 # LANE CHAINS AT THE TOP
-# Chain k of an upper lane and chain k of the lower lane that faces it become one chain through a lockup
-# latch in their pocket: scan_in[first + k] enters the upper lane, and scan_out[first + k] leaves the lower.
-# The lane is a block here, so its scan pins are instance pins of the abstract.
-proc scan_join_lanes {upper lower first} {
+# The RTL joins chain k of an upper lane to chain k of the lower lane that faces it, through a lockup latch
+# in the lower lane's stage: scan_in[first + k] enters the upper lane, and scan_out[first + k] leaves the
+# lower. Each join is traced through any repeaters and listed, and a missing one stops the flow, because
+# the chain would otherwise stay open and only the scan shift simulation would find it.
+proc scan_join_step {label net kind {expected ""}} {
+  if {$net eq "NULL"} {
+    error "scan join: $label is not connected"
+  }
+  set loads [scan_chain_loads $net]
+  if {[llength $loads] != 1 || [lindex $loads 0 0] ne $kind} {
+    set seen [lmap load $loads {lindex $load 0}]
+    error "scan join: $label feeds [llength $loads] chain elements ($seen), not one $kind"
+  }
+  set object [lindex $loads 0 1]
+  if {$kind eq "lane"} {
+    set name "[[$object getInst] getName]/[[$object getMTerm] getName]"
+  } else {
+    set name [$object getName]
+  }
+  set name [string map {\\ {}} $name]
+  if {$expected ne "" && $name ne $expected} {
+    error "scan join: $label reaches $name, not $expected"
+  }
+  return $object
+}
+
+proc scan_lane_joins {upper lower first} {
   set block [ord::get_db_block]
   set lane_chains [scan_setting SCAN_LANE_CHAINS 8]
   set in_port [scan_setting SCAN_IN_PORT scan_in]
@@ -315,48 +343,29 @@ proc scan_join_lanes {upper lower first} {
   if {$upper_inst eq "NULL" || $lower_inst eq "NULL"} {
     error "scan join: no lane $upper or $lower"
   }
-  set clock_net [[$upper_inst findITerm clk] getNet]
+  set lane_clock [scan_clock_root [[$lower_inst findITerm clk] getNet]]
 
+  set joins {}
   for {set k 0} {$k < $lane_chains} {incr k} {
     set index [expr {$first + $k}]
     set top_in [$block findBTerm "$in_port\[$index\]"]
-    set top_out [$block findBTerm "$out_port\[$index\]"]
-    set upper_in [$upper_inst findITerm "scan_in\[$k\]"]
+    if {$top_in eq "NULL"} {
+      error "scan join: no port $in_port\[$index\]"
+    }
+    scan_join_step "$in_port\[$index\]" [$top_in getNet] lane "$upper/scan_in\[$k\]"
     set upper_out [$upper_inst findITerm "scan_out\[$k\]"]
-    set lower_in [$lower_inst findITerm "scan_in\[$k\]"]
+    set latch [scan_join_step "$upper/scan_out\[$k\]" [$upper_out getNet] latch]
+    set latch_name [string map {\\ {}} [$latch getName]]
+    set latch_clock [scan_clock_root [[$latch findITerm CLK] getNet]]
+    if {$latch_clock ne $lane_clock} {
+      error "scan join: $latch_name runs on $latch_clock, the lanes on $lane_clock"
+    }
+    scan_join_step "$latch_name/Q" [[$latch findITerm Q] getNet] lane "$lower/scan_in\[$k\]"
     set lower_out [$lower_inst findITerm "scan_out\[$k\]"]
-
-    # The RTL ties the lane scan inputs low and leaves the outputs open.
-    foreach term [list $upper_in $lower_in $upper_out $lower_out] {
-      set old [$term getNet]
-      if {$old ne "NULL"} {
-        $term disconnect
-        scan_drop_if_unused $old
-      }
-    }
-    scan_take_port $top_out
-
-    set in_net [$top_in getNet]
-    if {$in_net eq "NULL"} {
-      set in_net [odb::dbNet_create $block "scan_join_in_$index"]
-      $top_in connect $in_net
-    }
-    $upper_in connect $in_net
-
-    set middle [odb::dbNet_create $block "scan_join_${index}_upper"]
-    $upper_out connect $middle
-    # The latch goes halfway between the two lanes' pins, in the pocket.
-    set from [scan_center $upper_out]
-    set to [scan_center $lower_in]
-    set location [list [expr {([lindex $from 0] + [lindex $to 0]) / 2}] [expr {([lindex $from 1] + [lindex $to 1]) / 2}]]
-    set latched [scan_lockup "scan_join_lockup_$index" $middle $clock_net $location]
-    $lower_in connect $latched
-
-    set out_net [odb::dbNet_create $block "scan_join_${index}_lower"]
-    $lower_out connect $out_net
-    $top_out connect $out_net
-    puts "scan join: $in_port\[$index\] -> $upper chain $k -> lockup -> $lower chain $k -> $out_port\[$index\]"
+    scan_join_step "$lower/scan_out\[$k\]" [$lower_out getNet] port "$out_port\[$index\]"
+    lappend joins "scan join: $in_port\[$index\] -> $upper chain $k -> lockup $latch_name -> $lower chain $k -> $out_port\[$index\]"
   }
+  return $joins
 }
 
 # SETTINGS
@@ -660,9 +669,17 @@ puts $channel [join $report \n]
 close $channel
 puts "scan stitch: chain order in $report_file"
 
-# The top joins its lane chains pairwise once; SCAN_LANE_PAIRS lists upper lane, lower lane and first port.
-if {!$stitched} {
-  foreach {upper lower first} [scan_setting SCAN_LANE_PAIRS {}] {
-    scan_join_lanes $upper $lower $first
-  }
+# JOINED LANE CHAINS
+# SCAN_LANE_PAIRS lists upper lane, lower lane and first port of each pocket.
+set joins {}
+foreach {upper lower first} [scan_setting SCAN_LANE_PAIRS {}] {
+  lappend joins {*}[scan_lane_joins $upper $lower $first]
+}
+if {[llength $joins]} {
+  set join_file [file join $::env(REPORTS_DIR) scan_joins.txt]
+  set channel [open $join_file w]
+  puts $channel [join $joins \n]
+  close $channel
+  puts [join $joins \n]
+  puts "scan stitch: [llength $joins] joined lane chains in $join_file"
 }

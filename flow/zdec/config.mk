@@ -54,8 +54,9 @@ export MAX_ROUTING_LAYER = M7
 
 # SCAN
 # The top's own flops become scan flops after the floorplan and form four chains on scan_in[24] to [27].
-# Chain k of each upper lane is joined to chain k of the lower lane that faces it in their pocket, on
-# scan_in[8p + k] and scan_out[8p + k] for pocket p. The TAP controls test, so its flops stay out: those
+# The RTL joins chain k of each upper lane to chain k of the lower lane that faces it, through a lockup
+# latch in the pocket, on scan_in[8p + k] and scan_out[8p + k] for pocket p. The stitching traces every such
+# join from SCAN_LANE_PAIRS and stops if one is missing. The TAP controls test, so its flops stay out: those
 # with the asynchronous TAP reset by rule, the others by name.
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl

@@ -74,11 +74,16 @@ module zdec #(
   );
 
   // SCAN
-  // Chains are stitched after placement, so the RTL ties the scan outputs low.
-  logic unused_scan;
+  // Chain k of upper lane 2p+1 and chain k of lower lane 2p run from scan_in[8p + k] to scan_out[8p + k]
+  // through a lockup latch in the lower lane's stage. The top's own chains, on the ports above those, are
+  // stitched after placement, so the RTL ties their outputs low.
+  localparam int JOINED = 8 * (LANES / 2);
 
-  assign scan_out = '0;
-  assign unused_scan = ^scan_in;
+  logic [8*LANES-1:0] lane_scan_out;
+  logic               unused_scan;
+
+  assign scan_out[4*LANES+3:JOINED] = '0;
+  assign unused_scan = ^scan_in[4*LANES+3:JOINED];
 
   // DISPATCHER
   logic [LANES-1:0]     lane_enable;
@@ -233,7 +238,6 @@ module zdec #(
   logic [7*LANES-1:0] lane_bist_fail;
   logic [LANES-1:0]   gathered_done;
   logic [7*LANES-1:0] gathered_fail;
-  logic [8*LANES-1:0] unused_lane_scan;
 
   for (genvar i = 0; i < 2*POCKETS; i++) begin : g_lane
     if (i < LANES) begin : g_present
@@ -241,10 +245,25 @@ module zdec #(
       logic       bist_start;
       logic       bist_done;
       logic [6:0] bist_fail;
+      logic [7:0] stage_scan_in;
+      logic [7:0] lane_scan_in;
+
+      // Scan chain entry
+      // A lane without a facing partner keeps its chains off the ports.
+      if (i % 2 == 1) begin : g_scan_upper
+        assign stage_scan_in = scan_in[8*(i/2) +: 8];
+      end else if (i + 1 < LANES) begin : g_scan_lower
+        assign stage_scan_in = lane_scan_out[8*(i+1) +: 8];
+        assign scan_out[8*(i/2) +: 8] = lane_scan_out[8*i +: 8];
+      end else begin : g_scan_alone
+        assign stage_scan_in = 8'd0;
+      end
 
       // Both links run straight between the spine stage and the lane. Each side drives them from a
       // register and takes them into one, so they need no staging register of their own.
-      zdec_lane_stage u_lane_stage (
+      zdec_lane_stage #(
+        .SCAN_JOIN (i % 2 == 0 && i + 1 < LANES)
+      ) u_lane_stage (
         .clk             (clk),
         .rst_n           (pocket_rst_n[i/2]),
         .bist_start_in   (lane_bist_start[i]),
@@ -253,7 +272,9 @@ module zdec #(
         .lane_rst_n      (lane_rst_n),
         .lane_bist_start (bist_start),
         .lane_bist_done  (bist_done),
-        .lane_bist_fail  (bist_fail)
+        .lane_bist_fail  (bist_fail),
+        .scan_in         (stage_scan_in),
+        .lane_scan_in    (lane_scan_in)
       );
 
       // BIST status gather
@@ -283,8 +304,8 @@ module zdec #(
         .bist_fail  (bist_fail),
         .test_mode  (test_mode),
         .scan_en    (scan_en),
-        .scan_in    (8'd0),
-        .scan_out   (unused_lane_scan[8*i +: 8])
+        .scan_in    (lane_scan_in),
+        .scan_out   (lane_scan_out[8*i +: 8])
       );
     end else begin : g_absent
       assign link_ready[i] = 1'b0;

@@ -1,5 +1,7 @@
-// Staging registers for the reset and BIST signals of one lane, placed in the lane's notch.
-module zdec_lane_stage (
+// Staging registers and scan lockup latches of one lane, placed in the lane's notch.
+module zdec_lane_stage #(
+  parameter bit SCAN_JOIN = 1'b0   // chains arrive from the facing upper lane
+) (
   input  logic       clk,
   input  logic       rst_n,
 
@@ -10,7 +12,10 @@ module zdec_lane_stage (
   output logic       lane_rst_n,
   output logic       lane_bist_start,
   input  logic       lane_bist_done,
-  input  logic [6:0] lane_bist_fail
+  input  logic [6:0] lane_bist_fail,
+
+  input  logic [7:0] scan_in,
+  output logic [7:0] lane_scan_in
 );
 
   // RESET
@@ -31,6 +36,21 @@ module zdec_lane_stage (
 
   always_ff @(posedge clk) begin
     bist_fail_out <= lane_bist_fail;
+  end
+
+  // SCAN
+  // A chain from the facing upper lane passes a lockup latch here. The latch closes on the rising edge, so
+  // it holds the bit for this lane's first flop against the skew between the two lanes' clock trees.
+  if (SCAN_JOIN) begin : g_scan_join
+    for (genvar k = 0; k < 8; k++) begin : g_chain
+      lockup_latch scan_lockup (
+        .clk (clk),
+        .d   (scan_in[k]),
+        .q   (lane_scan_in[k])
+      );
+    end
+  end else begin : g_scan_direct
+    assign lane_scan_in = scan_in;
   end
 
 endmodule

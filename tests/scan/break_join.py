@@ -43,7 +43,7 @@ def edit_instance(text, name, change):
 def main():
     parser = argparse.ArgumentParser(description="Copy of a top netlist with one joined scan chain broken.")
     parser.add_argument("netlist")
-    parser.add_argument("logs", help="placement logs, or their folder, with the 'scan join:' lines")
+    parser.add_argument("joins", help="join report of the scan stitching, or the placement logs' folder")
     parser.add_argument("out")
     parser.add_argument("--width", type=int, default=8, help="lane chains")
     group = parser.add_mutually_exclusive_group(required=True)
@@ -54,7 +54,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        joins = read_joins([args.logs])
+        joins = read_joins([args.joins])
     except (OSError, ValueError) as error:
         sys.exit(f"break join: {error}")
     with open(args.netlist) as netlist:
@@ -83,7 +83,7 @@ def main():
         chain = args.cut
         if chain not in joins:
             sys.exit(f"break join: chain {chain} is not a joined lane chain")
-        upper, upper_bit, lower, lower_bit = joins[chain]
+        upper, upper_bit, lower, lower_bit, latch = joins[chain]
         start, end = instance_span(text, upper)
         entry = bit(text[start:end], "scan_in", upper_bit, args.width)
         replaced = []
@@ -94,7 +94,7 @@ def main():
             return statement
         text = edit_instance(text, lower, cut)
         print(f"break join: chain {chain} enters {lower} chain {lower_bit} on {plain_name(entry)} in place of "
-              f"{plain_name(replaced[0])}, so {upper} chain {upper_bit} and the pocket's latch are cut out")
+              f"{plain_name(replaced[0])}, so {upper} chain {upper_bit} and {latch} are cut out")
 
     with open(args.out, "w") as out:
         out.write(text)

@@ -23,7 +23,7 @@ def main():
     parser.add_argument("--lane-netlist", help="lane netlist, for a top whose lane chains are joined")
     parser.add_argument("--lane-report", help="chain report of the lane")
     parser.add_argument("--joins", nargs="*", default=[],
-                        help="placement logs, or their folder, with the top's 'scan join:' lines")
+                        help="the stitching's join report, or placement logs, with the top's 'scan join:' lines")
     parser.add_argument("--testbench", default=os.path.join(HERE, "scan_shift_tb.sv"))
     parser.add_argument("--work", required=True, help="folder for the chain table, file list and log")
     parser.add_argument("--cells", nargs="+", required=True, help="cell models")

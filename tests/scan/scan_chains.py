@@ -12,7 +12,7 @@ DECLARATION = re.compile(r"^(module|endmodule|input|output|inout|wire|reg|supply
 PORT = re.compile(r"^(input|output|inout)\s*(?:\[(\d+):(\d+)\])?\s*(.*)$", re.S)
 SINGLE_PIN = re.compile(r"\.(\w+)\s*\(\s*([^(){}]*?)\s*\)")
 BUS_PIN = re.compile(r"\.(\w+)\s*\(\s*\{([^{}]*)\}\s*\)")
-JOIN = re.compile(r"scan join: (\w+)\[(\d+)\] -> (\S+) chain (\d+) -> lockup -> (\S+) chain (\d+) -> (\w+)\[(\d+)\]")
+JOIN = re.compile(r"scan join: (\w+)\[(\d+)\] -> (\S+) chain (\d+) -> lockup (\S+) -> (\S+) chain (\d+) -> (\w+)\[(\d+)\]")
 
 # The stitching keeps these off the end of a chain, as synchronizer first stages.
 SYNC_FIRST_STAGE = re.compile(r"\.meta(\$|_reg|$)")
@@ -47,7 +47,8 @@ def read_report(path):
 
 
 def read_joins(paths):
-    """Joined lane chains by port index, as (upper lane, chain, lower lane, chain), from the placement logs."""
+    """Joined lane chains by port index, as (upper lane, chain, lower lane, chain, lockup latch), from the
+    stitching's join report or the placement logs."""
     joins = {}
     for path in paths:
         files = sorted(glob.glob(os.path.join(path, "*.log"))) if os.path.isdir(path) else [path]
@@ -57,10 +58,11 @@ def read_joins(paths):
                     match = JOIN.search(line)
                     if not match:
                         continue
-                    _, entry, upper, upper_chain, lower, lower_chain, _, leave = match.groups()
+                    _, entry, upper, upper_chain, latch, lower, lower_chain, _, leave = match.groups()
                     if entry != leave:
                         raise ValueError(f"scan join enters on port {entry} and leaves on {leave}: {line.strip()}")
-                    join = (upper.replace("\\", ""), int(upper_chain), lower.replace("\\", ""), int(lower_chain))
+                    join = (upper.replace("\\", ""), int(upper_chain), lower.replace("\\", ""), int(lower_chain),
+                            latch.replace("\\", ""))
                     if joins.get(int(entry), join) != join:
                         raise ValueError(f"two different joins for port {entry} in {paths}")
                     joins[int(entry)] = join
@@ -241,13 +243,12 @@ def chain_table(netlist_path, report_path, out_port="scan_out"):
 # and the lower lane's chain to the top's scan output. The lane's own inverters and parities come from the
 # lane netlist and report, the links between from the top netlist.
 def join_chain(top, lane, lane_chain_of, index, join, in_port="scan_in", out_port="scan_out"):
-    upper, upper_index, lower, lower_index = join
+    upper, upper_index, lower, lower_index, latch = join
     chain = Chain(index)
     for name in (upper, lower):
         if name not in top.instances or top.instances[name][0] != lane.module:
             raise ValueError(f"chain {index}: no {lane.module} instance {name} in the top netlist")
-    latch = f"scan_join_lockup_{index}"
-    if latch not in top.instances:
+    if latch not in top.instances or not top.instances[latch][0].startswith("DLL"):
         raise ValueError(f"chain {index}: no lockup latch {latch} in the top netlist")
 
     def link(label, net, source, source_pin=None):

@@ -1,13 +1,13 @@
 # TOP SCAN SHIFT
 # Every chain of the top is flushed through the top netlist and the lane netlist in each lane. The joined
-# lane chains are read from the placement logs, the top's own chains from its chain report. TOP_SCAN_STAGE
-# may name another of the top's databases (3_place for the placed top).
+# lane chains are read from the stitching's join report, the top's own chains from its chain report.
+# TOP_SCAN_STAGE may name another of the top's databases (3_place for the placed top).
 SCAN_TOP_WORK := $(BUILD)/scan_top
 TOP_SCAN_STAGE ?= 6_final
 TOP_SCAN_NETLIST ?= $(SCAN_TOP_WORK)/netlist/$(TOP_SCAN_STAGE).v
 LANE_SCAN_NETLIST ?= $(LANE_RESULTS)/6_final.v
 TOP_SCAN_REPORT ?= $(TOP_WORK)/orfs/reports/asap7/zdec/base/scan_chains.txt
-TOP_SCAN_LOGS ?= $(TOP_WORK)/orfs/logs/asap7/zdec/base
+TOP_SCAN_JOINS ?= $(TOP_WORK)/orfs/reports/asap7/zdec/base/scan_joins.txt
 LANE_SCAN_REPORT ?= $(LANE_CHAINS)
 
 include tools/scan_tools.mk
@@ -16,11 +16,11 @@ include tools/scan_tools.mk
 
 SCAN_SHIFT_TOP_RUN = python3 tests/scan/run_scan_shift.py --testbench tests/scan/scan_shift_top_tb.sv \
   --report $(TOP_SCAN_REPORT) --lane-netlist $(LANE_SCAN_NETLIST) --lane-report $(LANE_SCAN_REPORT) \
-  --joins $(TOP_SCAN_LOGS) --cells $(CHECK_CELLS) --macros $(SRAM_MODELS) --simulator "$(SCAN_SHIFT_TOP_SIM)"
+  --joins $(TOP_SCAN_JOINS) --cells $(CHECK_CELLS) --macros $(SRAM_MODELS) --simulator "$(SCAN_SHIFT_TOP_SIM)"
 
 # The lane netlist and the reports come from the layout runs, so they are only required to exist.
 need_scan_inputs = missing=""; \
-  for file in $(LANE_SCAN_NETLIST) $(LANE_SCAN_REPORT) $(TOP_SCAN_REPORT) $(TOP_SCAN_LOGS); do \
+  for file in $(LANE_SCAN_NETLIST) $(LANE_SCAN_REPORT) $(TOP_SCAN_REPORT) $(TOP_SCAN_JOINS); do \
   test -e $$file || missing="$$missing $$file"; done; \
   if [ -n "$$missing" ]; then echo "$@: missing$$missing"; exit 1; fi
 
@@ -37,9 +37,9 @@ SCAN_CUT_CHAIN ?= 11
 scan-shift-top-broken: $(TOP_SCAN_NETLIST) $(CHECK_CELLS)
 	@$(need_scan_inputs)
 	mkdir -p $(SCAN_BROKEN)
-	python3 tests/scan/break_join.py $(TOP_SCAN_NETLIST) $(TOP_SCAN_LOGS) $(SCAN_BROKEN)/swapped.v --swap $(SCAN_SWAP_CHAINS)
+	python3 tests/scan/break_join.py $(TOP_SCAN_NETLIST) $(TOP_SCAN_JOINS) $(SCAN_BROKEN)/swapped.v --swap $(SCAN_SWAP_CHAINS)
 	$(SCAN_SHIFT_TOP_RUN) --netlist $(SCAN_BROKEN)/swapped.v --work $(SCAN_BROKEN)/swapped \
 	  --expect-fail --failing-chains $(SCAN_SWAP_CHAINS)
-	python3 tests/scan/break_join.py $(TOP_SCAN_NETLIST) $(TOP_SCAN_LOGS) $(SCAN_BROKEN)/cut.v --cut $(SCAN_CUT_CHAIN)
+	python3 tests/scan/break_join.py $(TOP_SCAN_NETLIST) $(TOP_SCAN_JOINS) $(SCAN_BROKEN)/cut.v --cut $(SCAN_CUT_CHAIN)
 	$(SCAN_SHIFT_TOP_RUN) --netlist $(SCAN_BROKEN)/cut.v --work $(SCAN_BROKEN)/cut \
 	  --expect-fail --failing-chains $(SCAN_CUT_CHAIN)
