@@ -111,17 +111,12 @@ output_ns = [0.0, 8.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# Resets in shift and capture drive the registers directly and are timed as data, in half a core cycle.
+# Resets in shift drive the registers directly and are timed as data, in half a shift cycle. Capture holds
+# them inactive by case analysis, so they have no budget there.
 [[timing.port]]
 name = "*rst_n"
 modes = ["shift"]
 input_ns = [0.0, 5.0]
-driver = "BUFx2_ASAP7_75t_R"
-
-[[timing.port]]
-name = "*rst_n"
-modes = ["capture"]
-input_ns = [0.0, 0.625]
 driver = "BUFx2_ASAP7_75t_R"
 
 # Clock, reset and test pins: the driver alone
@@ -133,8 +128,8 @@ driver = "BUFx2_ASAP7_75t_R"
 # Lockup latches, on every chain's clock change and scan output and where lane chains join in a pocket
 [[allow]]
 what = "latch"
-names = ["scan_lockup_*", "scan_join_lockup_*"]
-reason = "lockup latches added by the scan stitching; they are transparent only in shift, and every chain is flushed by the project's scan shift simulation"
+names = ["scan_lockup_*", "g_lane[*].g_present.u_lane_stage.g_scan_join.g_chain[*].scan_lockup.u_latch"]
+reason = "lockup latches of the scan chains, those of the top's own chains added by the scan stitching and those that join the lane chains in each pocket instantiated in the RTL; they matter only in shift, and every chain is flushed by the project's scan shift simulation"
 
 # AXI4-Lite inputs that the register block does not use
 [[allow]]
@@ -145,9 +140,9 @@ reason = "registers are 32-bit words, so the byte address bits are not decoded; 
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
+ports = ["scan_in[24]", "scan_in[25]", "scan_in[26]", "scan_in[27]", "scan_out[24]", "scan_out[25]", "scan_out[26]", "scan_out[27]"]
 stage = "layout"
-reason = "scan chains and lockup latches are stitched after global placement"
+reason = "the top's own four chains and their lockup latches are stitched after global placement; the joined lane chains on ports 0 to 23 are in the RTL"
 
 # Asynchronous inputs
 [[crossing]]

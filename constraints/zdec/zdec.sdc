@@ -1,7 +1,7 @@
 # Times in ps, capacitance in fF. The mode files set top_mode and source this file.
 
 # CORE CLOCK
-if {$top_mode eq "shift"} {
+if {$top_mode in {shift capture}} {
   set clk_period 10000
 } else {
   set clk_period 1250
@@ -11,7 +11,7 @@ create_clock -name clk -period $clk_period [get_ports clk]
 # AXI4-LITE CLOCK
 # clk divided by two upstream and edge aligned, so the two form one synchronous family. In shift the tester
 # runs both at the shift rate.
-if {$top_mode eq "shift"} {
+if {$top_mode in {shift capture}} {
   create_generated_clock -name axil_clk -source [get_ports clk] -divide_by 1 [get_ports axil_clk]
 } else {
   create_generated_clock -name axil_clk -source [get_ports clk] -divide_by 2 [get_ports axil_clk]
@@ -94,7 +94,7 @@ set_output_delay {*}$tap_side -min 0 [get_ports tdo]
 # modes the scan outputs still toggle and get the page output's budget. Every scan output leaves through a
 # lockup latch that opens on the falling edge, a lane's own or the top's, so outside shift the outputs
 # count from that edge, as at the lane's scan outputs.
-if {$top_mode eq "shift"} {
+if {$top_mode in {shift capture}} {
   set_input_delay {*}$core_side -max 4000 [get_ports scan_in*]
   set_input_delay {*}$core_side -min 0 [get_ports scan_in*]
   set_output_delay {*}$core_side -max 4000 [get_ports scan_out*]
@@ -116,9 +116,8 @@ if {$top_mode in {shift capture}} {
   set_input_delay {*}$core_side -max [expr {0.5 * $clk_period}] [get_ports {rst_n axil_rst_n}]
   set_input_delay {*}$core_side -min 0 [get_ports {rst_n axil_rst_n}]
 } else {
-  # Both bounds end at registers. The pins reach the stream and register outputs only through each
-  # synchronizer's test-mode bypass, which synthesis merges into the output gates so that case analysis on
-  # test_mode no longer cuts it.
+  # Both bounds end at registers: outside the test modes, test_mode holds the synchronizers' bypass cells
+  # away from the pins. Capture holds the pins themselves inactive (capture.sdc).
   set_max_delay -ignore_clock_latency [expr {3 * $clk_period}] -from [get_ports rst_n] -to [all_registers]
   set_max_delay -ignore_clock_latency [expr {3 * $clk_period}] -from [get_ports axil_rst_n] -to [all_registers]
   set_false_path -hold -from [get_ports {rst_n axil_rst_n}]

@@ -20,6 +20,22 @@ module reset_sync (
     end
   end
 
-  assign rst_n_out = test_mode ? rst_n_in : sync;
+  // TEST BYPASS
+  // Built of the kit's cells because synthesis maps a written choice here with the redundant term
+  // rst_n_in & sync, which keeps the pin's path alive when test_mode is held low.
+  logic test_mode_n;
+
+  INVx1_ASAP7_75t_R u_bypass_select (
+    .A (test_mode),
+    .Y (test_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (test_mode_n),
+    .B2 (sync),
+    .Y  (rst_n_out)
+  );
 
 endmodule
