@@ -199,7 +199,7 @@ specification. None of these changes has had a review of its own.
      - Counts now fall before a page is collected, so the FIFO can hold one entry more than two a lane.
        Next to its reader the head and the pop stay inside one pocket.
      - message model (entries exceed the counts by at most one), pipeline model (FIFO bound), top ``order``
-   * - The top routes over the lanes on M2 to M6, on the tracks that the lane's own shapes leave free. The
+   * - The top routes over the lanes on M3 to M6, on the tracks that the lane's own shapes leave free. The
        plan keeps these layers to the lane over its L, with the top's east-west wiring in the spine.
      - With the L blocked in the lane's abstract, global route left 6,600 to 13,100 overflowing edges across
        the lanes' arms, and the plan's count of about 300 spine wires against 641 raw tracks left out the

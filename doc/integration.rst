@@ -14,9 +14,13 @@ Liberty carries the lane's insertion delay) and ``build/zdec_lane/final`` (DEF a
 ``make top-gds`` into ``build/zdec/final``. The Makefile rebuilds every view from the committed files. No
 view is committed.
 
-The lane's LEF keeps the lane's own shapes on M1 to M6 as obstructions and opens its pins, so that a parent
-may route on the tracks that the lane leaves free. ``make lane-views LANE_ABSTRACT_ARGS=`` writes the
-abstract that blocks the whole L instead.
+The lane's LEF blocks the whole L on M1 and M2 and keeps the lane's own shapes on M3 to M6 as
+obstructions, so that a parent may route on the tracks that the lane leaves free there. Each signal pin has
+a corridor to the notch edge, and the lane's own vias in the corridors are obstructions on their cut layers,
+so that a parent's vias keep their spacing to them. The supply pins are the lane's M6 straps, written as
+pieces of about 5.4 um. An IR drop analysis draws a block's current at the centre of each supply pin
+shape, and whole straps would draw the lane's current at its middle only. ``make lane-views
+LANE_ABSTRACT_ARGS=`` writes the abstract that blocks the whole L on M1 to M6 instead.
 
 .. list-table::
    :header-rows: 1
@@ -51,8 +55,12 @@ cycles. ``trst_n`` resets the TAP asynchronously and needs no ``tck``.
 Layers and supply
 -----------------
 
-The top routes signals on M1 to M7 and carries supply only on M8 and M9. Bumps at 50 um pitch feed an M9/M8
-mesh; the lanes' supply pins are their M6 straps, where the top's M7 straps land.
+The top routes signals on M1 to M7 and carries supply only on M8 and M9. Bumps at 50 um pitch, VDD and VSS
+in a checkerboard, feed a mesh of 2 um straps on M8 and M9 at a 3 um pitch, VDD and VSS in turn. The
+lanes' supply pins are their M6 straps, where the top's M7 straps (0.544 um every 5.4 um, VDD and VSS in
+turn) land. The sign-off configuration takes the bump sources from ``signoff/zdec_bumps.toml``, which
+``make top-bumps`` writes from the floorplan: every strap of the bump's net under its 16 um pad, at three
+points each.
 
 Memory BIST map
 ---------------

@@ -901,8 +901,9 @@ Top floorplan
   lane, and the first routes drew such wires straight across the lanes' arms.
 - With the lane's L blocked on M1 to M6 in its abstract, the top's global route left 6,600 to 13,100
   overflowing edges, most of them across the lanes' arms, so the spine and the pockets do not hold the top's
-  wiring as estimated above. The first complete route therefore lets the top use the tracks that the lane
-  leaves free on M2 to M6 between the lane's own shapes. This departs from the plan and stays open (see the
+  wiring as estimated above. The top therefore uses the tracks that the lane leaves free on M3 to M6 between
+  the lane's own shapes. On M1 and M2, where it needs about 1 mm of wire over the lanes, the L stays
+  blocked. This departs from the plan and stays open (see the
   design review).
 - The hardened lane is a rectangle to the placer and to sign-off. Where a check reads the lane by its
   bounding box, the project's own check that no top instance overlaps the lane's L stands in.
@@ -924,7 +925,11 @@ Power
 
 - Lanes use M1 to M6 for signals and supply. The top routes signals on M1 to M7, and M8 and M9 carry only
   supply. The lane's power pins are its M6 straps, on which the top's M7 straps land.
-- Bumps at 50 um pitch feed an M9 and M8 mesh, and sign-off gets the bump positions as sources.
+- Bumps at 50 um pitch feed an M9 and M8 mesh, and sign-off gets the bump positions as sources. M8 and M9
+  have 0.4 ohm a square and straps of at most 2 um, so both layers are filled with 2 um straps at a 3 um
+  pitch, VDD and VSS in turn (67% of each layer), and each bump's 16 um pad lands on two or three straps of
+  its net. Single 1.6 um straps at 25 and 50 um pitch dropped 6.85% at the workload power, most of it
+  along the M9 strap away from each bump; the mesh drops 1.05% (run T8).
 - Workload power: the SRAMs at 3 mW per 256x128, 2 mW per 256x64 and 1.5 mW per 256x32 give 17.5 mW a lane
   and 105 mW for six lanes. The logic's share comes from the workload activity on the placed design. The
   plan's estimate of 275 mW in all assumed the planned instance count and no longer applies.

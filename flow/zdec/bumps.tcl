@@ -1,7 +1,7 @@
 # BUMPS
-# Bumps stand on a 50 um grid across the die, VDD and VSS in a checkerboard. Each bump feeds the M9 strap
-# of its own net that runs under it, and the pad's 16 um covers that strap at three points, which are
-# written as the supply sources for the IR drop analysis.
+# Bumps stand on a 50 um grid across the die, VDD and VSS in a checkerboard. Each bump's 16 um pad covers
+# two or three M9 straps of its own net, and each of them at three points; these are written as the
+# supply sources for the IR drop analysis.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
@@ -27,20 +27,21 @@ for {set column 0} {($column + 0.5) * $pitch < [$die xMax]} {incr column} {
     set x [expr {round(($column + 0.5) * $pitch)}]
     set y [expr {round(($row + 0.5) * $pitch)}]
     set net_name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-    set best ""
+    set covered {}
     foreach strap [dict get $straps $net_name] {
       lassign $strap x1 y1 x2 y2
-      set distance [expr {abs(($x1 + $x2) / 2 - $x)}]
-      if {$y1 <= $y - $pad / 2 && $y2 >= $y + $pad / 2 && ($best eq "" || $distance < [lindex $best 0])} {
-        set best [list $distance [expr {($x1 + $x2) / 2}]]
+      if {$x1 >= $x - $pad / 2 && $x2 <= $x + $pad / 2 && $y1 <= $y - $pad / 2 && $y2 >= $y + $pad / 2} {
+        lappend covered [expr {($x1 + $x2) / 2}]
       }
     }
-    if {$best eq "" || [lindex $best 0] > $pad / 2} {
-      error "bumps: no $net_name strap on M9 under the bump at ([expr {$x / $dbu}], [expr {$y / $dbu}])"
+    if {[llength $covered] < 2} {
+      error "bumps: [llength $covered] $net_name straps on M9 under the bump at ([expr {$x / $dbu}], [expr {$y / $dbu}])"
     }
-    foreach offset {-6 0 6} {
-      dict lappend sources $net_name [format {["M9", %.3f, %.3f]} \
-        [expr {double([lindex $best 1]) / $dbu}] [expr {double($y) / $dbu + $offset}]]
+    foreach strap_x [lsort -integer $covered] {
+      foreach offset {-6 0 6} {
+        dict lappend sources $net_name [format {["M9", %.3f, %.3f]} \
+          [expr {double($strap_x) / $dbu}] [expr {double($y) / $dbu + $offset}]]
+      }
     }
     incr bumps
   }

@@ -42,13 +42,141 @@ def number(value):
     return f"{value:.4f}".rstrip("0").rstrip(".")
 
 
+def blocked_l(layer, lines, start, end, width, height, notch_x, notch_y, pins, corridors):
+    """The whole L on one layer, less the pin corridors, with the lane's own shapes inside them."""
+    kept = []
+    current = None
+    for line in lines[start + 1:end]:
+        found = LAYER.match(line)
+        if found:
+            current = found.group(1)
+            continue
+        found = RECT.match(line)
+        if not found or current != layer:
+            continue
+        box = tuple(float(value) for value in found.groups())
+        for corridor in corridors[layer]:
+            if overlaps(box, corridor):
+                pieces = [(max(box[0], corridor[0]), max(box[1], corridor[1]),
+                           min(box[2], corridor[2]), min(box[3], corridor[3]))]
+                for _, _, pin_layer, pin_box in pins:
+                    if pin_layer == layer:
+                        pieces = [piece for part in pieces for piece in subtract(part, pin_box)]
+                kept.extend(pieces)
+
+    pieces = [(0.0, 0.0, width, notch_y), (0.0, notch_y, notch_x, height)]
+    holes = corridors[layer] + [pin_box for _, _, pin_layer, pin_box in pins if pin_layer == layer]
+    for hole in holes:
+        pieces = [piece for box in pieces for piece in subtract(box, hole)]
+    return pieces + kept
+
+
+def split_supply(lines, start, end, length):
+    """Writes each supply strap as abutting pieces of about the given length.
+
+    The IR drop analysis draws a block's current at the centre of each of its supply pin shapes. Whole
+    straps would draw a lane's current at the middle of the lane only, which its cells do not; pieces
+    spread the draw along every strap, as the lane's own rails do."""
+    output = []
+    supply = False
+    inside = None
+    for index, line in enumerate(lines):
+        if index >= start:
+            output.extend(lines[index:])
+            break
+        if PIN.match(line):
+            inside, supply = PIN.match(line).group(1), False
+        elif line.startswith("  END "):
+            inside = None
+        elif re.match(r"^\s+USE (POWER|GROUND) ;", line):
+            supply = True
+        found = RECT.match(line)
+        if not (inside and supply and found):
+            output.append(line)
+            continue
+        x1, y1, x2, y2 = (float(value) for value in found.groups())
+        indent = line[:len(line) - len(line.lstrip())]
+        horizontal = x2 - x1 >= y2 - y1
+        span = x2 - x1 if horizontal else y2 - y1
+        count = max(1, round(span / length))
+        cuts = [round((x1 if horizontal else y1) + span * piece / count, 3) for piece in range(count)]
+        cuts.append(x2 if horizontal else y2)
+        for first, last in zip(cuts, cuts[1:]):
+            box = (first, y1, last, y2) if horizontal else (x1, first, x2, last)
+            output.append(f"{indent}RECT  {' '.join(number(value) for value in box)} ;")
+    shift = len(output) - len(lines)
+    return output, start + shift, end + shift
+
+
+def pin_vias(def_path, tech_lef_path, corridors):
+    """Cut shapes of the lane's own vias inside the pin corridors, where the top's vias can meet them."""
+    cuts = {}
+    name = None
+    cut_layer = None
+    for line in open(tech_lef_path):
+        found = re.match(r"^VIA (\S+)", line)
+        if found:
+            name, cut_layer = found.group(1), None
+            continue
+        if re.match(r"^(END|VIARULE|LAYER|SITE|MACRO)\b", line):
+            name = None
+            continue
+        found = re.match(r"^\s+LAYER (V\d) ;", line)
+        if found and name:
+            cut_layer = found.group(1)
+            continue
+        found = RECT.match(line)
+        if found and name and cut_layer:
+            cuts.setdefault(name, []).append((cut_layer, tuple(float(value) for value in found.groups())))
+    areas = [box for boxes in corridors.values() for box in boxes]
+    point = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+    shapes = {}
+    in_nets = False
+    for line in open(def_path):
+        if line.startswith("NETS "):
+            in_nets = True
+            continue
+        if line.startswith("END NETS"):
+            break
+        if not in_nets or "VIA" not in line:
+            continue
+        found = re.search(r"(?:NEW|ROUTED|FIXED)\s+M\d\s+(.*?)\s+(VIA\w+)", line)
+        if not found or found.group(2) not in cuts:
+            continue
+        x = y = None
+        for px, py in point.findall(found.group(1)):
+            x = x if px == "*" else int(px) / 1000
+            y = y if py == "*" else int(py) / 1000
+        if x is None or not any(area[0] - 0.1 <= x <= area[2] + 0.1 and area[1] - 0.1 <= y <= area[3] + 0.1
+                                for area in areas):
+            continue
+        for layer, (x1, y1, x2, y2) in cuts[found.group(2)]:
+            shapes.setdefault(layer, set()).add((round(x + x1, 4), round(y + y1, 4), round(x + x2, 4), round(y + y2, 4)))
+    return shapes
+
+
+def obstruction_lines(shapes):
+    lines = []
+    for layer in sorted(shapes):
+        lines.append(f"    LAYER {layer} ;")
+        lines.extend(f"      RECT  {' '.join(number(value) for value in box)} ;" for box in sorted(shapes[layer]))
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="Blocks the lane's L in its abstract, with corridors to its pins.")
     parser.add_argument("lef")
     parser.add_argument("--notch", required=True, help="file with the notch corner x y in um")
     parser.add_argument("--open-tracks", action="store_true",
                         help="keep the lane's own shapes as obstructions and open only the pins")
+    parser.add_argument("--blocked-layers", default="",
+                        help="with --open-tracks, layers (comma-separated) on which the whole L is blocked")
+    parser.add_argument("--supply-piece", type=float, default=0.0,
+                        help="write each supply strap as pieces of about this length in um")
+    parser.add_argument("--routed-def", help="the lane's routed DEF, whose vias at the pins become obstructions")
+    parser.add_argument("--tech-lef", help="the technology LEF that defines the vias of the routed DEF")
     args = parser.parse_args()
+    blocked_layers = [layer for layer in args.blocked_layers.split(",") if layer]
 
     with open(args.notch) as notch_file:
         notch_x, notch_y = (float(value) for value in notch_file.read().split())
@@ -106,6 +234,8 @@ def main():
 
     start = next(index for index, line in enumerate(lines) if line.startswith("  OBS"))
     end = next(index for index in range(start + 1, len(lines)) if lines[index].startswith("  END"))
+    if args.supply_piece > 0:
+        lines, start, end = split_supply(lines, start, end, args.supply_piece)
 
     # OPEN TRACKS
     # Every shape of the lane stays an obstruction, less the pins that the lane's wires cover, so that the
@@ -118,6 +248,8 @@ def main():
             found = LAYER.match(line)
             if found:
                 layer = found.group(1)
+            if layer in blocked_layers:
+                continue
             found = RECT.match(line)
             if not found:
                 output.append(line)
@@ -132,43 +264,29 @@ def main():
                 continue
             cut += 1
             output.extend(f"      RECT  {' '.join(number(value) for value in piece)} ;" for piece in pieces)
+        if args.routed_def:
+            via_shapes = pin_vias(args.routed_def, args.tech_lef, corridors)
+            output.extend(obstruction_lines(via_shapes))
+            print(f"lane abstract: {sum(len(boxes) for boxes in via_shapes.values())} via cuts at the pins")
+        for layer in blocked_layers:
+            output.append(f"    LAYER {layer} ;")
+            boxes = blocked_l(layer, lines, start, end, width, height, notch_x, notch_y, pins, corridors)
+            output.extend(f"      RECT  {' '.join(number(value) for value in box)} ;" for box in boxes)
         output.extend(lines[end:])
         with open(args.lef, "w") as lef_file:
             lef_file.write("\n".join(output) + "\n")
-        print(f"lane abstract: open tracks, {cut} obstructions cut back from the pins")
+        print(f"lane abstract: open tracks, {cut} obstructions cut back from the pins, L blocked on "
+              f"{', '.join(blocked_layers) or 'no layer'}")
         return
 
-    # LANE SHAPES IN THE CORRIDORS
-    kept = {layer: [] for layer in LANE_LAYERS}
-    layer = None
-    for line in lines[start + 1:end]:
-        found = LAYER.match(line)
-        if found:
-            layer = found.group(1)
-            continue
-        found = RECT.match(line)
-        if not found or layer not in LANE_LAYERS:
-            continue
-        box = tuple(float(value) for value in found.groups())
-        for corridor in corridors[layer]:
-            if overlaps(box, corridor):
-                pieces = [(max(box[0], corridor[0]), max(box[1], corridor[1]),
-                           min(box[2], corridor[2]), min(box[3], corridor[3]))]
-                for _, _, pin_layer, pin_box in pins:
-                    if pin_layer == layer:
-                        pieces = [piece for part in pieces for piece in subtract(part, pin_box)]
-                kept[layer].extend(pieces)
-
-    # BLOCKED L
-    blocked = {}
-    for layer in LANE_LAYERS:
-        pieces = [(0.0, 0.0, width, notch_y), (0.0, notch_y, notch_x, height)]
-        holes = corridors[layer] + [pin_box for _, _, pin_layer, pin_box in pins if pin_layer == layer]
-        for hole in holes:
-            pieces = [piece for box in pieces for piece in subtract(box, hole)]
-        blocked[layer] = pieces + kept[layer]
+    blocked = {layer: blocked_l(layer, lines, start, end, width, height, notch_x, notch_y, pins, corridors)
+               for layer in LANE_LAYERS}
 
     output = lines[:start + 1]
+    if args.routed_def:
+        via_shapes = pin_vias(args.routed_def, args.tech_lef, corridors)
+        output.extend(obstruction_lines(via_shapes))
+        print(f"lane abstract: {sum(len(boxes) for boxes in via_shapes.values())} via cuts at the pins")
     for layer in LANE_LAYERS:
         output.append(f"    LAYER {layer} ;")
         output.extend(f"      RECT  {' '.join(number(value) for value in box)} ;" for box in blocked[layer])
