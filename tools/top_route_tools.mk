@@ -2,11 +2,14 @@
 
 # CLOCK TREE
 # The bound of 30 ps serves the limit between a port register and the mean arrival, and a slew of 60 ps at
-# the slow corner keeps the typical clock slew under its limit, as in the lane.
-# The core clock's tree is built only below the trunk's pocket taps (flow/zdec/clock_trunk.tcl).
+# the slow corner keeps the typical clock slew under its limit, as in the lane. A leaf drives at most 40
+# registers, since leaves of 63 and 64 in the west pocket reached 62.3 ps at TT.
+# The core clock's and axil_clk's trees are built only below the trunks' register taps
+# (flow/zdec/clock_trunk.tcl); axil_clk's tap is in the middle pocket.
 TOP_POCKETS = $(shell echo "$$(awk '$$1 == "zdec_lane" {count++} END {print count + 0}' $(TOP_WORK)/netlist/synth.v 2>/dev/null) / 2" | bc)
-TOP_CTS_ARGS = -max_skew 30 -max_slew 60 -sink_clustering_enable \
-  -clk_nets {$(foreach pocket,$(shell seq 0 $$(( $(TOP_POCKETS) - 1 ))),clock_pocket_$(pocket)) axil_clk tck}
+TOP_CTS_ARGS = -max_skew 30 -max_slew 60 -sink_clustering_size 40 -sink_clustering_enable \
+  -clk_nets {$(foreach pocket,$(shell seq 0 $$(( $(TOP_POCKETS) - 1 ))),clock_pocket_$(pocket)) \
+  axil_clock_pocket_$(shell echo "($(TOP_POCKETS) - 1) / 2" | bc) tck}
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_WORK)/place/zdec.def flow/zdec/cts.tcl flow/zdec/clock_trunk.tcl flow/zdec/cts_repair.tcl flow/zdec/route_report.tcl \
     $(TOP_WORK)/cover/fast/zdec_lane_bar.lib $(TOP_WORK)/flow.sdc
