@@ -21,13 +21,15 @@ top-image: $(TOP_WORK)/place/zdec.png
 # With the whole L blocked on M1 to M6, as the plan has it, the top's global route left 9,000 to 13,000
 # overflowing edges across the lanes' arms (runs/top_route.rst). The top therefore uses the tracks that the
 # lane leaves free on M3 to M6; on M1 and M2, where it needs hardly any, the whole L stays blocked. The
-# lane's vias at its pins become obstructions, so that the top's vias keep their spacing to them, and the
-# supply straps are written in pieces (lane_abstract.py says why). An empty LANE_ABSTRACT_ARGS writes the
-# blocked abstract.
-LANE_DEF = $(BUILD)/zdec_lane/final/zdec_lane.def
-TECH_LEF = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
-LANE_ABSTRACT_ARGS ?= --open-tracks --blocked-layers M1,M2 --supply-piece 5.4 \
-  --routed-def $(LANE_DEF) --tech-lef $(TECH_LEF)
+# supply straps are written in pieces (lane_abstract.py says why). The lane's vias at its pins are left out:
+# as cut obstructions they met the top's vias on the pins, 25 cut shorts that the router could not clear
+# (runs/top_closure.rst). An empty LANE_ABSTRACT_ARGS writes the blocked abstract.
+LANE_ABSTRACT_ARGS ?= --open-tracks --blocked-layers M1,M2 --supply-piece 5.4
+
+# The arguments are kept in a file that changes only with them, so that the abstract is redone when they do.
+$(LANE_VIEWS)/abstract.args: FORCE
+	mkdir -p $(@D)
+	echo '$(LANE_ABSTRACT_ARGS)' | cmp -s - $@ || echo '$(LANE_ABSTRACT_ARGS)' > $@
 
 # The top takes its lane views from the routed lane, whose database is written with its final DEF.
 ifeq ($(LANE_ODB),$(LANE_ROUTED_DB))
