@@ -6,7 +6,8 @@
 LANE_VIEW_RUN = LANE_ODB=$(LANE_ODB) LANE_VIEW_DIR=$(LANE_VIEWS) KIT_LIB=$(KIT_LIB) \
   LANE_SDC=constraints/zdec_lane/lane.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7
 
-$(LANE_VIEWS)/zdec_lane.lef: $(LANE_ODB) flow/zdec_lane/abstract.tcl flow/zdec_lane/notch.tcl flow/zdec_lane/lane_abstract.py
+$(LANE_VIEWS)/zdec_lane.lef: $(LANE_ODB) flow/zdec_lane/abstract.tcl flow/zdec_lane/notch.tcl flow/zdec_lane/lane_abstract.py \
+  $(LANE_VIEWS)/abstract.args
 	mkdir -p $(@D)
 	$(LANE_VIEW_RUN) LANE_VIEW=lef $(PNR) -exit flow/zdec_lane/abstract.tcl > $(@D)/lef.log 2>&1 || { tail -20 $(@D)/lef.log; exit 1; }
 	python3 flow/zdec_lane/lane_abstract.py $@ --notch $(@D)/zdec_lane.notch $(LANE_ABSTRACT_ARGS) >> $(@D)/lef.log || { rm -f $@; exit 1; }
