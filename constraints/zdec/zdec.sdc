@@ -1,7 +1,7 @@
 # Times in ps, capacitance in fF. The mode files set top_mode and source this file.
 
 # CORE CLOCK
-if {$top_mode in {shift capture}} {
+if {$top_mode eq "shift"} {
   set clk_period 10000
 } else {
   set clk_period 1250
@@ -11,7 +11,7 @@ create_clock -name clk -period $clk_period [get_ports clk]
 # AXI4-LITE CLOCK
 # clk divided by two upstream and edge aligned, so the two form one synchronous family. In shift the tester
 # runs both at the shift rate.
-if {$top_mode in {shift capture}} {
+if {$top_mode eq "shift"} {
   create_generated_clock -name axil_clk -source [get_ports clk] -divide_by 1 [get_ports axil_clk]
 } else {
   create_generated_clock -name axil_clk -source [get_ports clk] -divide_by 2 [get_ports axil_clk]
@@ -94,7 +94,7 @@ set_output_delay {*}$tap_side -min 0 [get_ports tdo]
 # modes the scan outputs still toggle and get the page output's budget. Every scan output leaves through a
 # lockup latch that opens on the falling edge, a lane's own or the top's, so outside shift the outputs
 # count from that edge, as at the lane's scan outputs.
-if {$top_mode in {shift capture}} {
+if {$top_mode eq "shift"} {
   set_input_delay {*}$core_side -max 4000 [get_ports scan_in*]
   set_input_delay {*}$core_side -min 0 [get_ports scan_in*]
   set_output_delay {*}$core_side -max 4000 [get_ports scan_out*]
