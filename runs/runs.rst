@@ -120,10 +120,30 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
      - not recorded
      - 0 router violations; no deck run
      - 23,852 top instances
+   * - L6
+     - d27d1bd
+     - lane
+     - GDS, sign-off (L5's netlist and scripts rebuilt after a change to the shared file list)
+     - +41.2
+     - 0
+     - +10.9 (FF)
+     - 0 over track capacity
+     - 0
+     - 57,126 placed cells, 192.78 um square
+   * - T8
+     - dcb5b2b (layout), d27d1bd (sign-off)
+     - top, six lanes
+     - GDS, sign-off in parts (routing check not finished)
+     - -8.6 (two scan-only paths at SS in func, capture, bist, tap); shift meets
+     - -12.0 in each of the 4 modes
+     - +1.75 (FF)
+     - 1 edge at global route
+     - 0 router violations, 1 (V4 spacing)
+     - 16,648 placed top cells, die 620.2 x 417.4 um
 
 L3 and L4 carry the same RTL: L3 is the routed and signed-off run of it. T2 is timed at SS with ideal
 clocks and placement parasitics.
 
 Records: ``trial_netlist.rst`` (L1, L2, T1 and the choice of ``LANES``), ``lane_signoff.rst`` (L3),
-``top_placement.rst`` (T2, T3), ``top_route.rst`` (L5, T5, T6), ``scan_wire.rst`` (the lane's scan-only wire,
-three trial attempts).
+``top_placement.rst`` (T2, T3), ``top_route.rst`` (L5, T5, T6), ``top_closure.rst`` (L6, T8 and its trial
+folders), ``scan_wire.rst`` (the lane's scan-only wire, three trial attempts).

@@ -11,13 +11,10 @@ zdec_lane,bench_page_cycles,3109
 zdec_lane,cell_area_um2,8379.29
 zdec_lane,core_area_um2,36377.2
 zdec_lane,die_area_um2,37164.1
-zdec_lane,drc_violations,0
 zdec_lane,excepted_endpoints,0
 zdec_lane,exceptions,6
 zdec_lane,hold_slack_ns,0.010933
-zdec_lane,ir_drop_pct,0.387286
 zdec_lane,period_ns,1.25
-zdec_lane,placed_cells,57126
 zdec_lane,power_mw,46.2195
 zdec_lane,setup_slack_ns,0.041224
 zdec_lane,synth_cells,51448

@@ -3,7 +3,7 @@
 TOP_ROUTED = $(TOP_WORK)/route
 TOP_FINAL = $(TOP_WORK)/final
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-grt-image top-grt-check
+.PHONY: top-cts top-grt top-route top-final top-gds top-grt-image top-grt-check top-final-check
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
@@ -17,8 +17,12 @@ $(TOP_WORK)/cover/fast/zdec_lane_bar.lib: $(LANE_VIEWS)/zdec_lane.lef $(LANE_VIE
 	python3 flow/zdec/lane_cover.py --lef $(LANE_VIEWS)/zdec_lane.lef --notch $(LANE_VIEWS)/zdec_lane.notch \
 	  --lib $(LANE_VIEWS)/zdec_lane_fast.lib --out-lef $(@D)/zdec_lane_cover.lef --out-lib $@
 
-# PLACEMENT CHECK AFTER THE TREE
+# PLACEMENT CHECK AFTER THE TREE AND ON THE FINAL LAYOUT
 top-grt-check: $(TOP_ROUTED)/global_route.def
+	python3 scripts/check_top_placement.py --def $< --lane-lef $(LANE_VIEWS)/zdec_lane.lef \
+	  --notch $(LANE_VIEWS)/zdec_lane.notch $(TOP_CELL_LEFS:%=--cell-lef %)
+
+top-final-check: $(TOP_FINAL)/zdec.def
 	python3 scripts/check_top_placement.py --def $< --lane-lef $(LANE_VIEWS)/zdec_lane.lef \
 	  --notch $(LANE_VIEWS)/zdec_lane.notch $(TOP_CELL_LEFS:%=--cell-lef %)
 
