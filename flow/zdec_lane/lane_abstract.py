@@ -17,7 +17,6 @@ RECT = re.compile(r"^\s+RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)
 SIZE = re.compile(r"^\s+SIZE ([0-9.]+) BY ([0-9.]+) ;")
 LANE_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6")
 MARGIN = 0.2
-SLIVER = 0.05
 SIDE = 0.3
 
 
@@ -263,9 +262,6 @@ def main():
             if pieces == [box]:
                 output.append(line)
                 continue
-            # A wire that overhangs its pin by less than the layer's end-of-line rule leaves a sliver, which
-            # the router's checker reads as a foreign shape at the pin's end. The sliver is the pin's own metal.
-            pieces = [piece for piece in pieces if piece[2] - piece[0] >= SLIVER and piece[3] - piece[1] >= SLIVER]
             cut += 1
             output.extend(f"      RECT  {' '.join(number(value) for value in piece)} ;" for piece in pieces)
         if args.routed_def:
