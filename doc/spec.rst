@@ -975,7 +975,7 @@ Power
   have 0.4 ohm a square and straps of at most 2 um, so both layers are filled with 2 um straps at a 3 um
   pitch, VDD and VSS in turn (67% of each layer), and each bump's 16 um pad lands on two or three straps of
   its net. Single 1.6 um straps at 25 and 50 um pitch dropped 6.85% at the workload power, most of it
-  along the M9 strap away from each bump; the mesh drops 0.99% on VDD and 1.01% on VSS (run T8).
+  along the M9 strap away from each bump; the mesh drops 1.19% on VDD and 1.01% on VSS (run T8).
 - Workload power: the SRAMs at 3 mW per 256x128, 2 mW per 256x64 and 1.5 mW per 256x32 give 17.5 mW a lane
   and 105 mW for six lanes. The logic's share comes from the workload activity on the placed design. The
   plan's estimate of 275 mW in all assumed the planned instance count and no longer applies.

@@ -131,15 +131,15 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
      - 0
      - 57,126 placed cells, 192.78 um square
    * - T8
-     - dcb5b2b (layout), d27d1bd (sign-off)
+     - 767c1d9
      - top, six lanes
-     - GDS, sign-off in parts (routing check not finished)
-     - -8.6 (two scan-only paths at SS in func, capture, bist, tap); shift meets
-     - -12.0 in each of the 4 modes
-     - +1.75 (FF)
-     - 1 edge at global route
-     - 0 router violations, 1 (V4 spacing)
-     - 16,648 placed top cells, die 620.2 x 417.4 um
+     - GDS, sign-off in parts (routing check not run)
+     - 0 (latch borrowing; every mode and corner)
+     - 0
+     - +6.3 (FF)
+     - 4 edges at global route
+     - 0 router violations, 4 (V4 spacing)
+     - 15,532 placed top cells, die 620.2 x 417.4 um
 
 L3 and L4 carry the same RTL: L3 is the routed and signed-off run of it. T2 is timed at SS with ideal
 clocks and placement parasitics.

@@ -1,8 +1,7 @@
 Top closure pass (T8)
 =====================
 
-T8 is the top rebuilt from synthesis to GDS (commit dcb5b2b for the layout, d27d1bd for the sign-off run)
-after the misses of T5 were worked off one class at a time, each on a trial top in a folder of its own. The
+T8 is the top rebuilt from synthesis to GDS (commit 767c1d9) after the misses of T5 were worked off one class at a time, each on a trial top in a folder of its own. The
 lane was rebuilt from the same netlist and signed off again (L6), because the file list it shares with the
 top had changed. This record gives each cause and fix, then the figures of T8.
 
@@ -42,7 +41,7 @@ strap as pieces of about 5.4 um, and the draw is spread along the straps as the 
    * - T8
      - as G1
      - as G1
-     - 0.99%
+     - 1.19%
      - 1.01%
 
 G1's figure was taken with the lanes' power set by hand to the lane's own run (46.22 mW each), since the
@@ -55,10 +54,14 @@ Lane abstract
   372 mm), against 6 to 15 mm on each of M3 to M7. Global route still ends with one overflowing edge.
 - The routing check of T5 had not finished its first strip after 2 h 40 min. On G1 it finished each strip
   in about 27 minutes and found 558, 405 and 211 end-of-line markers in the first three, all at the inner
-  end of a lane pin: where the lane's wire overhangs its pin by a few nanometres, cutting the pin out of the
-  obstruction left a sliver, which the checker reads as a foreign shape. Slivers under 50 nm are now dropped.
-  A check of pocket 0 with the new abstract shows none at the pins. Besides the slivers, the three strips had
-  8 markers between the top's own nets (corner spacing, minimum width, end-of-line spacing).
+  end of a lane pin. Cutting the pin out of the lane's own wire leaves the rest of that wire, which the
+  checker reads as a foreign shape against the pin's end. Dropping the short pieces cleared pocket 0, but
+  the rule also dropped thin wire pieces that continue a pin into the lane, and the top's router then laid
+  wires over the lane's own metal: the LVS trace of that layout (T8a) found 5 shorts between top nets and
+  lane pins. A rule that keeps such wires left 209 markers in pocket 0, because many lane wires run on in
+  line with their pin. The lane's metal is therefore an obstruction again, as in T5, and the markers stay
+  open. Besides them, the three strips had 8 markers between the top's own nets (corner spacing, minimum
+  width, end-of-line spacing).
 - T5's deck found two V4 spacing faults where a top via met a lane via at a pin. We tried the lane's vias in
   the pin corridors as cut obstructions: detailed route then ended with 25 cut shorts and one cut spacing
   fault, each a top via on a pin right over the lane's own via, and could not clear them. The obstructions
@@ -93,12 +96,14 @@ most. On the trial the worst slew was 51.4 ps and sign-off hold +1.9 ps at FF.
 Sign-off runs
 -------------
 
-The first sign-off run of T8 was killed by the kernel's out-of-memory handler 16 minutes in, while the
-sign-off command traced the GDS for LVS (36 GB) beside the other checks and the flat timing check. It had
-also timed capture at 10 ns: the reset edit had turned three shift-only branches of the top SDC into
-shift-and-capture branches. The flow's own SDC takes neither branch, so the layout was not affected. After
-the SDC was mended (d27d1bd) the run was repeated in three parts with their own output folders: every check
-but routing and LVS, routing alone, and LVS alone.
+The first layout of this pass (T8a, commit dcb5b2b) went through sign-off in parts: every check but routing
+and LVS, then LVS alone. A first whole run had been killed by the kernel's out-of-memory handler 16 minutes
+in, while the command traced the GDS for LVS (36 GB) beside other runs. That run had also timed capture at
+10 ns, because the reset edit had turned three shift-only branches of the top SDC into shift-and-capture
+branches; the flow's own SDC takes neither branch, and the SDC was mended (d27d1bd). T8a missed slack on two
+scan-only paths by 8.6 and 1.7 ps, and its LVS trace found the 5 shorts described above. T8 is the same
+flow with the lane abstract of T5 at the pins, rebuilt and judged in three parts: every check but routing,
+DRC and LVS; DRC; LVS. The routing check takes about two hours on the top and was not run.
 
 Results
 -------
@@ -109,24 +114,27 @@ Results
    * - Figure
      - T5
      - T8
-   * - sign-off checks passed (of those run)
+   * - sign-off checks passed (routing not run on T8)
      - 16
-     - 22, with lvs and routing run apart
+     - 24
    * - setup, worst at SS
      - -1,396 ps (capture, reset ports)
-     - -8.6 ps (scan-only lockup latch path, func, capture, bist, tap)
+     - 0 ps (latch borrowing), every mode
    * - hold, worst
      - +10.4 ps
-     - +1.75 ps
+     - +6.3 ps
    * - clock slew, worst
      - 62.3 ps (limit 60)
-     - 46.8 ps
+     - 53.0 ps
    * - static IR drop, VDD / VSS, at 282 mW
      - 6.85% / 5.40%
-     - 0.99% / 1.01%
+     - 1.19% / 1.01%
+   * - LVS trace
+     - clean
+     - clean (T8a: 5 shorts)
    * - deck DRC outside stock classes
      - 2 (V4 spacing)
-     - 1 (V4 spacing)
+     - 4 (V4 spacing)
    * - detailed route violations
      - 0
      - 0
@@ -135,36 +143,32 @@ Results
      - 10.33%
    * - flat timing, func, setup at SS / hold at FF
      - -84.7 / -11.8 ps
-     - -5.8 / +1.7 ps
+     - -2.5 / +6.3 ps
 
-From the sign-off report of T8 (every check but routing and LVS)::
+From the sign-off reports of T8::
 
-    PASS  equiv        6 of 6 items passed, 85 s
-    PASS  crossings    12 of 12 items passed, 116 s
-    FAIL  slack        97 of 105 items passed, 147 s
-            fail setup/func/SS: -0.008605 ns (at least 0), g_lane[0].g_present.u_lane_stage.g_scan_join.g_chain[7].scan_lockup.u_latch/Q to g_lane[0].g_present.u_lane/scan_in[7]
-            fail output_setup/func/SS: -0.001726 ns (at least 0), scan_lockup_out_25/Q to scan_out[25]
-    PASS  clocks       55 of 55 items passed, 260 s
-    PASS  ir           2 of 2 items passed, 744 s
-    FAIL  drc          3 of 4 items passed, 2494 s
-            fail rule/V4.S.1-2-3: 1 of 'Min. spacing between V4 : 33nm' at (544.40, 216.64) in zdec; stock blocks have none
+    PASS  equiv        6 of 6 items passed, 115 s
+    PASS  crossings    12 of 12 items passed, 154 s
+    PASS  clocks       55 of 55 items passed, 306 s
+    PASS  ir           2 of 2 items passed, 695 s
     PASS  levels       1 of 1 items passed, 0 s
-    SIGNOFF FAIL zdec (not signed off): 22 passed; failed: drc, slack; open: placement, macros, goals
+    OPEN  drc          3 of 4 items passed, 2149 s
+            fail rule/V4.S.1-2-3: 4 of 'Min. spacing between V4 : 33nm' at (544.40, 216.64) in zdec, (341.65, 200.80) in zdec, (341.65, 216.64) in zdec and 1 more; stock blocks have none
+    PASS  lvs          7 of 7 items passed, 843 s
 
 The project's own checks on T8's final netlists and layout: scan shift passes on all 28 chains and the
 broken copy fails on chain 11; BIST passes 42 of 42 macros and a stuck bit fails lane 2's literal ring
 alone; the four-state reset check passes on the RTL and both netlists; SLVT share is 0% at both levels;
-no top cell lies on a lane's L of the final layout (``make top-final-check``). Flat timing ran in func at SS and FF and in shift at SS; it was stopped
-before the other modes to leave memory for the LVS run, so capture, bist, tap and shift at FF were not
-run on T8.
+no top cell lies on a lane's L of the final layout (``make top-final-check``). Flat timing ran in func at SS
+and FF; capture, shift, bist and tap were not run on T8.
 
 Open, with the next step for each:
 
-- slack: the pocket lockup latch path has half a core period, since the upper lane's own output latch
-  releases the bit on the falling edge. Driving the lane pin from the latch without the repair buffer, or a
-  stronger latch, recovers about 10 ps; both want an ECO round on the routed database.
-- drc: the last V4 fault is a top via next to the lane's via on the same pin. The router needs the lane's
-  pin vias without treating them as foreign, for example as cut shapes of the pin itself.
+- drc: the V4 faults are top vias next to the lane's via on the same pin. The router needs the lane's pin
+  vias without treating them as foreign, for example as cut shapes of the pin itself.
 - placement: the pocket and spine regions must not nest.
-- routing: the check needs a run of its own of about two hours on T8.
+- routing: a run of about two hours on T8, and an abstract whose pins include the lane's wire in line with
+  them, so that the end-of-line markers at the pins go.
+- flat timing: the stream input budget counts from the mean arrival over every register; the register
+  branch of the clock trunk sets it within a few ps.
 - scan-only wire: 10.33% against 3%, with the enable tree and the shared nets' branches alone over 3%.
