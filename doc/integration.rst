@@ -16,8 +16,8 @@ view is committed.
 
 The lane's LEF blocks the whole L on M1 and M2 and keeps the lane's own shapes on M3 to M6 as
 obstructions, so that a parent may route on the tracks that the lane leaves free there. Each signal pin has
-a corridor to the notch edge, and the lane's own vias in the corridors are obstructions on their cut layers,
-so that a parent's vias keep their spacing to them. The supply pins are the lane's M6 straps, written as
+a corridor to the notch edge. The lane's own vias are not in the abstract, so a parent's via on a pin can
+stand closer to them than the V4 spacing rule allows (four such faults on the routed top, T8). The supply pins are the lane's M6 straps, written as
 pieces of about 5.4 um. An IR drop analysis draws a block's current at the centre of each supply pin
 shape, and whole straps would draw the lane's current at its middle only. ``make lane-views
 LANE_ABSTRACT_ARGS=`` writes the abstract that blocks the whole L on M1 to M6 instead.
