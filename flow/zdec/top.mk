@@ -23,8 +23,11 @@ top-image: $(TOP_WORK)/place/zdec.png
 # lane leaves free on M3 to M6; on M1 and M2, where it needs hardly any, the whole L stays blocked. The
 # supply straps are written in pieces (lane_abstract.py says why). The lane's vias at its pins are left out:
 # as cut obstructions they met the top's vias on the pins, 25 cut shorts that the router could not clear
-# (runs/top_closure.rst). An empty LANE_ABSTRACT_ARGS writes the blocked abstract.
-LANE_ABSTRACT_ARGS ?= --open-tracks --blocked-layers M1,M2 --supply-piece 5.4
+# (runs/top_closure.rst). Each signal pin also takes the lane's wire that joins it on its layer, with the
+# lane's exact shapes round that wire: a grown obstruction against a pin's inner end is an end-of-line
+# fault to the router's checker. An empty LANE_ABSTRACT_ARGS writes the blocked abstract.
+LANE_ABSTRACT_ARGS ?= --open-tracks --blocked-layers M1,M2 --supply-piece 5.4 --pin-wires 30 \
+  --exact-lef $(LANE_VIEWS)/zdec_lane_exact.lef
 
 # The arguments are kept in a file that changes only with them, so that the abstract is redone when they do.
 $(LANE_VIEWS)/abstract.args: FORCE

@@ -30,6 +30,9 @@ if {$view eq "lef"} {
   set lef_file $view_dir/zdec_lane.lef
   write_abstract_lef -bloat_factor 1 $lef_file
 
+  # The unbloated abstract gives the exact wires at the pins (lane_abstract.py).
+  write_abstract_lef -bloat_factor 0 $view_dir/zdec_lane_exact.lef
+
   # NOTCH CHECK
   # No rectangle on M1 to M6 in the written LEF, pin or obstruction, may reach into the notch. The rails
   # and via stacks centred on the notch's south edge reach up to 25 nm past it, bloat included, and count

@@ -18,6 +18,7 @@ SIZE = re.compile(r"^\s+SIZE ([0-9.]+) BY ([0-9.]+) ;")
 LANE_LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6")
 MARGIN = 0.2
 SIDE = 0.3
+ZONE = 0.3
 
 
 def overlaps(first, second):
@@ -36,6 +37,64 @@ def subtract(box, hole):
         (max(x1, hx1), hy2, min(x2, hx2), y2),
     ]
     return [piece for piece in pieces if piece[2] > piece[0] + 1e-6 and piece[3] > piece[1] + 1e-6]
+
+
+def touching(first, second):
+    """Shapes that overlap or abut along an edge; a shared corner alone does not count."""
+    eps = 1e-6
+    x_touch = first[0] <= second[2] + eps and second[0] <= first[2] + eps
+    y_touch = first[1] <= second[3] + eps and second[1] <= first[3] + eps
+    x_overlap = min(first[2], second[2]) - max(first[0], second[0]) > eps
+    y_overlap = min(first[3], second[3]) - max(first[1], second[1]) > eps
+    return x_touch and y_touch and (x_overlap or y_overlap)
+
+
+def pin_wires(lines, start, end, pins, reach):
+    """The lane's own shapes on each signal pin's layer that join the pin, found by flooding from it.
+
+    Written as part of the pin, they leave no obstruction against the pin's inner end, which the router's
+    checker otherwise reads as a foreign shape at end-of-line spacing."""
+    shapes = []
+    layer = None
+    for index in range(start + 1, end):
+        found = LAYER.match(lines[index])
+        if found:
+            layer = found.group(1)
+            continue
+        found = RECT.match(lines[index])
+        if found:
+            shapes.append((index, layer, tuple(float(value) for value in found.groups())))
+    # Shapes are binned by layer and a 2 um grid, so that each step looks only at its neighbours.
+    bins = {}
+    for index, layer, shape in shapes:
+        for column in range(int(shape[0] // 2), int(shape[2] // 2) + 1):
+            for row in range(int(shape[1] // 2), int(shape[3] // 2) + 1):
+                bins.setdefault((layer, column, row), []).append((index, shape))
+    joined = {}
+    for name, supply, pin_layer, pin_box in pins:
+        if supply:
+            continue
+        found = {}
+        frontier = [pin_box]
+        while frontier:
+            box = frontier.pop()
+            for column in range(int(box[0] // 2), int(box[2] // 2) + 1):
+                for row in range(int(box[1] // 2), int(box[3] // 2) + 1):
+                    for index, shape in bins.get((pin_layer, column, row), []):
+                        if index not in found and touching(box, shape):
+                            found[index] = shape
+                            frontier.append(shape)
+        boxes = list(found.values())
+        if boxes:
+            x1 = min(box[0] for box in boxes + [pin_box])
+            y1 = min(box[1] for box in boxes + [pin_box])
+            x2 = max(box[2] for box in boxes + [pin_box])
+            y2 = max(box[3] for box in boxes + [pin_box])
+            if x2 - x1 > reach or y2 - y1 > reach:
+                sys.exit(f"lane abstract: the wire of pin {name} spans {x2 - x1:.2f} by {y2 - y1:.2f} um, "
+                         f"more than {reach} um, so it may have joined shapes of other nets")
+        joined[name] = (found, boxes)
+    return joined
 
 
 def number(value):
@@ -173,6 +232,11 @@ def main():
                         help="with --open-tracks, layers (comma-separated) on which the whole L is blocked")
     parser.add_argument("--supply-piece", type=float, default=0.0,
                         help="write each supply strap as pieces of about this length in um")
+    parser.add_argument("--pin-wires", type=float, default=0.0,
+                        help="with --open-tracks, write the lane's wire that joins each signal pin on its layer "
+                             "as part of the pin, up to this span in um")
+    parser.add_argument("--exact-lef",
+                        help="the lane's abstract without bloat, whose shapes give the pin wires and stand round them")
     parser.add_argument("--routed-def", help="the lane's routed DEF, whose vias at the pins become obstructions")
     parser.add_argument("--tech-lef", help="the technology LEF that defines the vias of the routed DEF")
     args = parser.parse_args()
@@ -241,10 +305,61 @@ def main():
     # Every shape of the lane stays an obstruction, less the pins that the lane's wires cover, so that the
     # top may use the tracks that the lane leaves free.
     if args.open_tracks:
-        output = lines[:start + 1]
+        joined = {}
+        taken = set()
+        zones = {}
+        exact = {}
+        if args.pin_wires > 0 and args.exact_lef:
+            # The pin wires come from the unbloated abstract. Round each, the bloated obstructions on its
+            # layer give way to the lane's exact shapes, so that no grown shape lies in the keep-out at
+            # the wire's end, while elsewhere the bloat keeps the top's vias clear of the lane's.
+            with open(args.exact_lef) as exact_file:
+                exact_lines = exact_file.read().splitlines()
+            exact_start = next(index for index, line in enumerate(exact_lines) if line.startswith("  OBS"))
+            exact_end = next(index for index in range(exact_start + 1, len(exact_lines))
+                             if exact_lines[index].startswith("  END"))
+            joined = pin_wires(exact_lines, exact_start, exact_end, pins, args.pin_wires)
+            wire_shapes = set(index for found, _ in joined.values() for index in found)
+            for name, supply, pin_layer, pin_box in pins:
+                if name in joined and joined[name][1]:
+                    boxes = joined[name][1] + [pin_box]
+                    zones.setdefault(pin_layer, []).append((
+                        min(box[0] for box in boxes) - ZONE, min(box[1] for box in boxes) - ZONE,
+                        max(box[2] for box in boxes) + ZONE, max(box[3] for box in boxes) + ZONE))
+            layer = None
+            for index in range(exact_start + 1, exact_end):
+                found = LAYER.match(exact_lines[index])
+                if found:
+                    layer = found.group(1)
+                    continue
+                found = RECT.match(exact_lines[index])
+                if not found or index in wire_shapes or layer not in zones:
+                    continue
+                box = tuple(float(value) for value in found.groups())
+                for zone in zones[layer]:
+                    if overlaps(box, zone):
+                        exact.setdefault(layer, set()).add((max(box[0], zone[0]), max(box[1], zone[1]),
+                                                            min(box[2], zone[2]), min(box[3], zone[3])))
+        elif args.pin_wires > 0:
+            joined = pin_wires(lines, start, end, pins, args.pin_wires)
+            taken = set(index for found, _ in joined.values() for index in found)
+        output = []
+        pin = None
+        for line in lines[:start + 1]:
+            output.append(line)
+            found = PIN.match(line)
+            if found:
+                pin = found.group(1)
+            if RECT.match(line) and pin in joined:
+                indent = line[:len(line) - len(line.lstrip())]
+                output.extend(f"{indent}RECT  {' '.join(number(value) for value in box)} ;"
+                              for box in joined.pop(pin)[1])
         layer = None
         cut = 0
-        for line in lines[start + 1:end]:
+        for index in range(start + 1, end):
+            line = lines[index]
+            if index in taken:
+                continue
             found = LAYER.match(line)
             if found:
                 layer = found.group(1)
@@ -259,11 +374,17 @@ def main():
             for _, supply, pin_layer, pin_box in pins:
                 if pin_layer == layer and not supply:
                     pieces = [piece for part in pieces for piece in subtract(part, pin_box)]
+            for zone in zones.get(layer, []):
+                pieces = [piece for part in pieces for piece in subtract(part, zone)]
             if pieces == [box]:
                 output.append(line)
                 continue
             cut += 1
             output.extend(f"      RECT  {' '.join(number(value) for value in piece)} ;" for piece in pieces)
+        if exact:
+            output.extend(obstruction_lines(exact))
+            print(f"lane abstract: {sum(len(zone) for zone in zones.values())} pin wires, "
+                  f"{sum(len(boxes) for boxes in exact.values())} exact shapes round them")
         if args.routed_def:
             via_shapes = pin_vias(args.routed_def, args.tech_lef, corridors)
             output.extend(obstruction_lines(via_shapes))
@@ -275,6 +396,8 @@ def main():
         output.extend(lines[end:])
         with open(args.lef, "w") as lef_file:
             lef_file.write("\n".join(output) + "\n")
+        if taken:
+            print(f"lane abstract: {len(taken)} shapes of the lane's pin wires written as pins")
         print(f"lane abstract: open tracks, {cut} obstructions cut back from the pins, L blocked on "
               f"{', '.join(blocked_layers) or 'no layer'}")
         return
