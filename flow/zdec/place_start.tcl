@@ -40,17 +40,19 @@ foreach inst [$block getInsts] {
   set y1 [expr {[$box yMin] + $notch_y + $halo}]
   set x2 [expr {[$box xMin] + $lane_width - $halo}]
   set y2 [expr {[$box yMin] + 2 * $lane_height + round($::env(LANE_CHANNEL) * $dbu) - $notch_y - $halo}]
+  # The spine stage holds the shared buses to the next pockets, so it keeps to a band about the spine
+  # channel. Placed anywhere in the pocket, its buses to the neighbours were routed across the lanes'
+  # arms, where M2 to M6 belong to the lanes. The pocket's own region leaves the band out, because the
+  # placement check takes a cell inside another group's region for a misplaced one.
+  set spine_y1 [expr {[$box yMin] + $lane_height - $spine_band}]
+  set spine_y2 [expr {[$box yMin] + $lane_height + round($::env(LANE_CHANNEL) * $dbu) + $spine_band}]
   set region [odb::dbRegion_create $block pocket_$pocket]
-  odb::dbBox_create $region $x1 $y1 $x2 $y2
+  odb::dbBox_create $region $x1 $y1 $x2 $spine_y1
+  odb::dbBox_create $region $x1 $spine_y2 $x2 $y2
   $region setRegionType INCLUSIVE
   dict set groups $pocket [odb::dbGroup_create $region pocket_$pocket]
   dict lappend members $pocket g_lane\[$lane\].g_present.u_lane_stage
 
-  # The spine stage holds the shared buses to the next pockets, so it keeps to a band about the spine
-  # channel. Placed anywhere in the pocket, its buses to the neighbours were routed across the lanes'
-  # arms, where M2 to M6 belong to the lanes.
-  set spine_y1 [expr {[$box yMin] + $lane_height - $spine_band}]
-  set spine_y2 [expr {[$box yMin] + $lane_height + round($::env(LANE_CHANNEL) * $dbu) + $spine_band}]
   set spine_region [odb::dbRegion_create $block spine_$pocket]
   odb::dbBox_create $spine_region $x1 $spine_y1 $x2 $spine_y2
   $spine_region setRegionType INCLUSIVE
