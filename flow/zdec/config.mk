@@ -78,6 +78,7 @@ export SKIP_REPORT_METRICS = 1
 # The router's iterations are capped, so that a route that cannot close ends with its violations counted
 # rather than running on.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/zdec/route_detail.tcl
+export TOP_ECO_SDC = $(TOP_WORK)/eco.sdc
 export DETAILED_ROUTE_END_ITERATION = 20
 export TOP_FILL_CELLS = $(foreach vt,R L,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6,$(cell)_ASAP7_75t_$(vt)))
 
