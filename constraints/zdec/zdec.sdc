@@ -26,10 +26,10 @@ set_clock_transition 20 [all_clocks]
 
 # TEST PINS
 # test_mode and scan_en are static within a mode, so each mode holds them by case analysis.
-# The layout flow and its ECO leave both free, so that repair sees the shift paths too.
+# The layout flow leaves both free, so that repair sees the shift paths too. The routed ECO holds them as
+# func does: with both free, paths that no mode times led its repair, which then changed nothing.
 switch $top_mode {
-  flow -
-  eco {
+  flow {
   }
   shift {
     set_case_analysis 1 [get_ports test_mode]
@@ -62,23 +62,24 @@ source /opt/signoff/sdc.tcl
 set core_side [at_mean_arrival clk]
 set register_side [at_mean_arrival axil_clk]
 
-# The routed top's ECO repairs the core-side inputs against 30 ps more than their budgets. Flat timing
+# The routed top's ECO repairs the core-side ports against 30 ps more than their budgets. Flat timing
 # measures a budget from the mean clock arrival over every register, the lanes' included, which lies later
-# than the mean over the top's own registers that this file sees.
-set input_margin [expr {$top_mode eq "eco" ? 30 : 0}]
+# than the mean over the top's own registers that this file sees, and it reads the lanes' scan outputs
+# later than their timing views do.
+set port_margin [expr {$top_mode eq "eco" ? 30 : 0}]
 
 # PAGE INPUT
 # In shift and capture the stream ports keep their functional budgets, because the tester drives them
 # from the same pins.
-set_input_delay {*}$core_side -max [expr {650 + $input_margin}] [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid}]
+set_input_delay {*}$core_side -max [expr {650 + $port_margin}] [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid}]
 set_input_delay {*}$core_side -min 0 [get_ports {s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tvalid}]
-set_output_delay {*}$core_side -max 650 [get_ports s_axis_tready]
+set_output_delay {*}$core_side -max [expr {650 + $port_margin}] [get_ports s_axis_tready]
 set_output_delay {*}$core_side -min 0 [get_ports s_axis_tready]
 
 # PAGE OUTPUT
-set_input_delay {*}$core_side -max [expr {480 + $input_margin}] [get_ports m_axis_tready]
+set_input_delay {*}$core_side -max [expr {480 + $port_margin}] [get_ports m_axis_tready]
 set_input_delay {*}$core_side -min 0 [get_ports m_axis_tready]
-set_output_delay {*}$core_side -max 480 [get_ports {m_axis_tdata* m_axis_tuser* m_axis_tlast m_axis_tvalid}]
+set_output_delay {*}$core_side -max [expr {480 + $port_margin}] [get_ports {m_axis_tdata* m_axis_tuser* m_axis_tlast m_axis_tvalid}]
 set_output_delay {*}$core_side -min 0 [get_ports {m_axis_tdata* m_axis_tuser* m_axis_tlast m_axis_tvalid}]
 
 # REGISTERS
@@ -108,7 +109,7 @@ if {$top_mode eq "shift"} {
 } else {
   set_input_delay {*}$core_side -max 480 [get_ports scan_in*]
   set_input_delay {*}$core_side -min 0 [get_ports scan_in*]
-  set_output_delay {*}$core_side -clock_fall -max 480 [get_ports scan_out*]
+  set_output_delay {*}$core_side -clock_fall -max [expr {480 + $port_margin}] [get_ports scan_out*]
   set_output_delay {*}$core_side -clock_fall -min 0 [get_ports scan_out*]
 }
 

@@ -376,6 +376,7 @@ set first_port [scan_setting SCAN_FIRST_PORT 0]
 set in_port [scan_setting SCAN_IN_PORT scan_in]
 set out_port [scan_setting SCAN_OUT_PORT scan_out]
 set output_lockup [scan_setting SCAN_OUTPUT_LOCKUP 1]
+set last_clock [scan_setting SCAN_LAST_CLOCK none]
 # Synchronizer first stages are named meta, after the register in the synchronizer.
 set sync_patterns [scan_setting SCAN_SYNC_FIRST_STAGE {*.meta *.meta$* *.meta_reg*}]
 
@@ -565,17 +566,26 @@ if {$stitched} {
     }
 
     # The chain must not end on a synchronizer's first stage, so a segment with another flop goes last.
+    # Of those, the segment on SCAN_LAST_CLOCK is preferred: outside shift the scan outputs are timed from
+    # that clock's falling edge, and a latch on a slower clock would open half a core cycle later.
     set last_clean -1
+    set preferred -1
     for {set i 0} {$i < [llength $segments]} {incr i} {
       foreach flop [lindex $segments $i] {
         if {![scan_matches_any [[lindex $flop 0] getName] $sync_patterns]} {
           set last_clean $i
+          if {[lindex $flop 3] eq $last_clock} {
+            set preferred $i
+          }
           break
         }
       }
     }
     if {$last_clean < 0} {
       error "scan stitch: chain $index holds only synchronizer first stages"
+    }
+    if {$preferred >= 0} {
+      set last_clean $preferred
     }
     set segments [concat [lreplace $segments $last_clean $last_clean] [list [lindex $segments $last_clean]]]
 

@@ -64,6 +64,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export SCAN_CHAINS = 4
 export SCAN_FIRST_PORT := $(shell echo "8 * ($(LANE_COUNT) / 2)" | bc)
 export SCAN_OUTPUT_LOCKUP = 1
+export SCAN_LAST_CLOCK = clk
 export SCAN_EXCLUDE = u_tap.*
 export SCAN_LANE_PAIRS := $(shell for pocket in $$(seq 0 $$(( $(LANE_COUNT) / 2 - 1 ))); do \
   echo "g_lane[$$(( 2 * pocket + 1 ))].g_present.u_lane g_lane[$$(( 2 * pocket ))].g_present.u_lane $$(( 8 * pocket ))"; done)
