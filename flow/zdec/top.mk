@@ -21,13 +21,19 @@ top-image: $(TOP_WORK)/place/zdec.png
 # With the whole L blocked on M1 to M6, as the plan has it, the top's global route left 9,000 to 13,000
 # overflowing edges across the lanes' arms (runs/top_route.rst). The top therefore uses the tracks that the
 # lane leaves free on M3 to M6; on M1 and M2, where it needs hardly any, the whole L stays blocked. The
-# supply straps are written in pieces (lane_abstract.py says why). The lane's vias at its pins are left out:
-# as cut obstructions they met the top's vias on the pins, 25 cut shorts that the router could not clear
-# (runs/top_closure.rst). Each signal pin also takes the lane's wire that joins it on its layer, with the
-# lane's exact shapes round that wire: a grown obstruction against a pin's inner end is an end-of-line
-# fault to the router's checker. An empty LANE_ABSTRACT_ARGS writes the blocked abstract.
+# supply straps are written in pieces (lane_abstract.py says why). Each signal pin also takes the lane's
+# wire that joins it on its layer, with the lane's exact shapes round that wire: a grown obstruction against
+# a pin's inner end is an end-of-line fault to the router's checker. The lane's vias near the pins are not
+# written as cuts, which met the top's vias on the pins in 25 cut shorts that the router could not clear
+# (runs/top_closure.rst). The metal round each of them is blocked instead, 25 nm beyond the cut on each
+# layer where the via is not on a pin, so that the top's vias keep the V4 spacing to them (runs/top_t10.rst).
+# A placed lane, as CI takes it, has no vias yet. An empty LANE_ABSTRACT_ARGS writes the blocked abstract.
+ifeq ($(LANE_ODB),$(LANE_ROUTED_DB))
+LANE_VIA_KEEPOUT = --routed-def $(BUILD)/zdec_lane/final/zdec_lane.def \
+  --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --via-keepout 0.025
+endif
 LANE_ABSTRACT_ARGS ?= --open-tracks --blocked-layers M1,M2 --supply-piece 5.4 --pin-wires 30 \
-  --exact-lef $(LANE_VIEWS)/zdec_lane_exact.lef
+  --exact-lef $(LANE_VIEWS)/zdec_lane_exact.lef $(LANE_VIA_KEEPOUT)
 
 # The arguments are kept in a file that changes only with them, so that the abstract is redone when they do.
 $(LANE_VIEWS)/abstract.args: FORCE

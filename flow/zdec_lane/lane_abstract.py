@@ -214,6 +214,34 @@ def pin_vias(def_path, tech_lef_path, corridors):
     return shapes
 
 
+def via_keepout(def_path, tech_lef_path, corridors, zones, pin_metal, margin, blocked_layers):
+    """Metal obstructions round the lane's own vias near the pins.
+
+    The abstract carries no cuts, and the lane's wires next to a via are no wider in it than in the
+    layout, so the top's router can put a via on the next track beside a lane via, closer than the cut
+    spacing. Near the pins, where the top's wires reach into the L, the metal round each lane via is
+    blocked on each layer where the via is not on a pin or its wire. The top's wires, and so its vias, then
+    keep off the neighbouring tracks."""
+    areas = [box for boxes in corridors.values() for box in boxes] + [box for boxes in zones.values() for box in boxes]
+    cuts = pin_vias(def_path, tech_lef_path, {"all": areas})
+    shapes = {}
+    for cut_layer, boxes in cuts.items():
+        level = int(cut_layer[1:])
+        for metal in (f"M{level}", f"M{level + 1}"):
+            if metal not in LANE_LAYERS or metal in blocked_layers:
+                continue
+            on_pin = pin_metal.get(metal, [])
+            for box in boxes:
+                if any(overlaps(box, shape) for shape in on_pin):
+                    continue
+                pieces = [(box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)]
+                for shape in on_pin:
+                    pieces = [piece for part in pieces for piece in subtract(part, shape)]
+                shapes.setdefault(metal, set()).update(
+                    tuple(round(value, 4) for value in piece) for piece in pieces)
+    return shapes
+
+
 def obstruction_lines(shapes):
     lines = []
     for layer in sorted(shapes):
@@ -239,6 +267,10 @@ def main():
                         help="the lane's abstract without bloat, whose shapes give the pin wires and stand round them")
     parser.add_argument("--routed-def", help="the lane's routed DEF, whose vias at the pins become obstructions")
     parser.add_argument("--tech-lef", help="the technology LEF that defines the vias of the routed DEF")
+    parser.add_argument("--via-keepout", type=float, default=0.0,
+                        help="with --open-tracks and --routed-def, block the metal round each lane via at the "
+                             "pins by this margin in um, on the layers where the via is not on a pin, in place of "
+                             "the cut obstructions")
     args = parser.parse_args()
     blocked_layers = [layer for layer in args.blocked_layers.split(",") if layer]
 
@@ -343,6 +375,12 @@ def main():
         elif args.pin_wires > 0:
             joined = pin_wires(lines, start, end, pins, args.pin_wires)
             taken = set(index for found, _ in joined.values() for index in found)
+        # Each signal pin's shapes and wire, by layer, before the wires are written into the pins.
+        pin_metal = {}
+        for name, supply, pin_layer, pin_box in pins:
+            if not supply:
+                pin_metal.setdefault(pin_layer, []).append(pin_box)
+                pin_metal[pin_layer].extend(joined.get(name, (None, []))[1])
         output = []
         pin = None
         for line in lines[:start + 1]:
@@ -385,7 +423,13 @@ def main():
             output.extend(obstruction_lines(exact))
             print(f"lane abstract: {sum(len(zone) for zone in zones.values())} pin wires, "
                   f"{sum(len(boxes) for boxes in exact.values())} exact shapes round them")
-        if args.routed_def:
+        if args.routed_def and args.via_keepout > 0:
+            keepout = via_keepout(args.routed_def, args.tech_lef, corridors, zones, pin_metal,
+                                  args.via_keepout, blocked_layers)
+            output.extend(obstruction_lines(keepout))
+            print(f"lane abstract: {sum(len(boxes) for boxes in keepout.values())} metal keep-outs round the "
+                  f"lane's vias at the pins")
+        elif args.routed_def:
             via_shapes = pin_vias(args.routed_def, args.tech_lef, corridors)
             output.extend(obstruction_lines(via_shapes))
             print(f"lane abstract: {sum(len(boxes) for boxes in via_shapes.values())} via cuts at the pins")
