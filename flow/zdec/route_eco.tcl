@@ -30,6 +30,10 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# Settings of the layout tool's own, if any
+if {[info exists ::env(TOP_ECO_SETTINGS)]} {
+  source $::env(TOP_ECO_SETTINGS)
+}
 repair_timing -setup -hold -hold_margin 10 -verbose
 foreach inst $held {
   $inst setPlacementStatus PLACED
