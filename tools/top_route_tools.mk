@@ -30,13 +30,14 @@ $(TOP_ROUTED)/global_route.def: $(TOP_RESULTS)/5_1_grt.odb
 # Fill goes in with the detailed route's hook, so the flow's own fill step gets no cells: it would check
 # the placement with the real lanes in place. The platform adds to FILL_CELLS, so it is emptied here.
 # The routed top's ECO (flow/zdec/route_eco.tcl) runs in the detailed route's hook, with the SDC's eco mode.
+# Its settings for the layout tool stand in top_eco.tcl.
 $(TOP_WORK)/eco.sdc: constraints/zdec/zdec.sdc
 	mkdir -p $(@D)
 	(echo "set top_mode eco"; cat $<) > $@
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/zdec/route_detail.tcl flow/zdec/route_eco.tcl \
-    flow/zdec/route_report.tcl flow/zdec/cover.tcl $(TOP_WORK)/eco.sdc
-	$(TOP_ORFS) FILL_CELLS= do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+    flow/zdec/route_report.tcl flow/zdec/cover.tcl $(TOP_WORK)/eco.sdc tools/top_eco.tcl
+	$(TOP_ORFS) FILL_CELLS= TOP_ECO_SETTINGS=$(CURDIR)/tools/top_eco.tcl do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINAL REPORT, DEF AND GDS
 # The final report extracts the routed top and writes its DEF, netlist and SPEF; the GDS merge takes the
