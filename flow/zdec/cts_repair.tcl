@@ -10,6 +10,45 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 top_stage_report cts_built
 
+# LEAF BUFFERS IN THE POCKETS
+# The tree builder's buffers join no group, so legalizing pushed the leaves of the pocket registers out of
+# the pocket regions into the channels, up to 53 um from their registers, and one such leaf reached 73 ps
+# of clock slew at TT (T11). A buffer whose loads all belong to one group joins that group, at the middle of
+# its loads.
+set block [ord::get_db_block]
+set grouped 0
+foreach inst [$block getInsts] {
+  if {[$inst getGroup] ne "NULL" || ![[$inst getMaster] isCore]} {
+    continue
+  }
+  set output [lsearch -inline -not [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : ""}}] ""]
+  if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set groups {}
+  set xs {}
+  set ys {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {$iterm eq $output} {
+      continue
+    }
+    set load [$iterm getInst]
+    set group [$load getGroup]
+    lappend groups [expr {$group eq "NULL" ? "" : [$group getName]}]
+    lassign [$load getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set groups [lsort -unique $groups]
+  if {[llength $groups] != 1 || [lindex $groups 0] eq ""} {
+    continue
+  }
+  [$block findGroup [lindex $groups 0]] addInst $inst
+  $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  incr grouped
+}
+puts "STAGE cts_leaves grouped $grouped"
+
 # REPAIR
 repair_timing_helper
 detailed_placement
