@@ -15,11 +15,19 @@ Liberty carries the lane's insertion delay) and ``build/zdec_lane/final`` (DEF a
 view is committed.
 
 The lane's LEF blocks the whole L on M1 and M2 and keeps the lane's own shapes on M3 to M6 as
-obstructions, so that a parent may route on the tracks that the lane leaves free there. Each signal pin has
-a corridor to the notch edge. The lane's own vias are not in the abstract, so a parent's via on a pin can
-stand closer to them than the V4 spacing rule allows (four such faults on the routed top, T8). The supply pins are the lane's M6 straps, written as
-pieces of about 5.4 um. An IR drop analysis draws a block's current at the centre of each supply pin
-shape, and whole straps would draw the lane's current at its middle only. ``make lane-views
+obstructions, so that a parent may route on the tracks that the lane leaves free there. The abstract writer
+grows most of them by one spacing, but beside a via many keep the wire's own width. Each signal pin has a corridor to the notch edge, and carries the lane's own wire that joins it on
+its layer, with the lane's exact shapes round that wire. A grown obstruction against the inner end of a pin
+is an end-of-line fault to the router's checker. The lane's own vias are not in the abstract as cuts. Round
+each lane via in the pin corridors and along the pin wires, the metal is blocked 25 nm beyond the cut on
+each layer where the via is not on a pin, so that a parent's via cannot land on the next track beside it,
+closer than the V4 spacing rule allows. On the routed top (T11) the deck's V4 spacing rule finds no fault.
+These keep-outs are written only from the routed lane's DEF; the abstract of a placed lane, which CI
+builds, has none.
+
+The supply pins are the lane's M6 straps, written as pieces of about 5.4 um. An IR drop analysis draws a
+block's current at the centre of each supply pin shape, and whole straps would draw the lane's current at
+its middle only. ``make lane-views
 LANE_ABSTRACT_ARGS=`` writes the abstract that blocks the whole L on M1 to M6 instead.
 
 .. list-table::

@@ -140,10 +140,71 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
      - 4 edges at global route
      - 0 router violations, 4 (V4 spacing)
      - 15,532 placed top cells, die 620.2 x 417.4 um
+   * - L7
+     - 492e025
+     - lane
+     - GDS, sign-off (rebuilt from the commit's scripts on a new build folder)
+     - +41.2
+     - 0
+     - +10.9 (FF)
+     - 0 over track capacity
+     - 0
+     - as L6
+   * - T9
+     - 492e025
+     - top, six lanes
+     - GDS with a routed ECO, sign-off in parts (routing check and LVS without a result)
+     - 0 (latch borrowing; every mode and corner)
+     - 0
+     - +2.4 (FF)
+     - not recorded
+     - 0 router violations, 5 (V4 spacing)
+     - 24,135 instances in the database, die 620.2 x 417.4 um
+   * - L8
+     - 4bc3e7e
+     - lane
+     - GDS, sign-off (L7 rebuilt)
+     - +41.2
+     - 0
+     - +10.9 (FF)
+     - 0 over track capacity
+     - 0
+     - as L6
+   * - T10
+     - 4bc3e7e
+     - top, six lanes
+     - GDS with a routed ECO, sign-off without routing, DRC and LVS; flat timing
+     - 0 (latch borrowing; every mode and corner)
+     - 0
+     - +11.0 (FF)
+     - not recorded
+     - 0 router violations, 9 (V4 spacing rule alone)
+     - 15,653 placed top cells
+   * - T11
+     - 10d41b5
+     - top, six lanes
+     - GDS with a routed ECO, sign-off without routing, DRC and LVS
+     - 0 (latch borrowing); clock slew 73.2 ps at TT against 60
+     - 0
+     - +8.3 (FF)
+     - 0 at the end of global route
+     - 0 router violations, 0 (V4 spacing rule alone)
+     - 24,190 instances in the database
+   * - T12
+     - 87e90bc
+     - top, six lanes
+     - GDS with a routed ECO, sign-off in parts; flat timing
+     - 0 (latch borrowing; every mode and corner)
+     - 0
+     - +8.5 (FF)
+     - 0 at the end of global route
+     - 0 router violations; deck passes (530 of 2,646 windows sampled)
+     - 16,328 placed top cells, die 620.2 x 417.4 um
 
 L3 and L4 carry the same RTL: L3 is the routed and signed-off run of it. T2 is timed at SS with ideal
 clocks and placement parasitics.
 
 Records: ``trial_netlist.rst`` (L1, L2, T1 and the choice of ``LANES``), ``lane_signoff.rst`` (L3),
 ``top_placement.rst`` (T2, T3), ``top_route.rst`` (L5, T5, T6), ``top_closure.rst`` (L6, T8 and its trial
-folders), ``scan_wire.rst`` (the lane's scan-only wire, three trial attempts).
+folders), ``top_t9.rst`` (L7, T9), ``top_t10.rst`` (L8, T10 to T12), ``scan_wire.rst`` (the lane's
+scan-only wire, three trial attempts).

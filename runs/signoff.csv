@@ -2,11 +2,18 @@ name,figure,value
 zdec,bench_litheavy_from_ns,31983
 zdec,bench_litheavy_to_ns,39891
 zdec,bench_out_bytes_per_kcycle,7728
-zdec,hold_slack_ns,0.010398
+zdec,cell_area_um2,2268.4
+zdec,core_area_um2,256643
+zdec,die_area_um2,258913
+zdec,excepted_endpoints,992
+zdec,exceptions,16
+zdec,hold_slack_ns,0.00846
+zdec,max_delays_ns,15
 zdec,period_ns,1.25
-zdec,power_mw,282.244
-zdec,setup_slack_ns,-1.39631
-zdec,synth_cells,10727
+zdec,power_mw,282.416
+zdec,setup_slack_ns,0
+zdec,synth_cells,10633
+zdec,timed_endpoints,31127
 zdec_lane,bench_page_cycles,3109
 zdec_lane,cell_area_um2,8379.29
 zdec_lane,core_area_um2,36377.2
