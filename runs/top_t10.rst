@@ -150,3 +150,41 @@ Own checks on T12: ``top-check``, ``top-final-check``, ``top-bumps-check``, ``vt
 ``scan-shift-top`` (28 chains), ``bist-sim-top`` (42 of 42 macros), ``reset-x-top``, each ``-broken`` run
 and ``flat-timing-top`` (five modes, SS and FF) passed; ``scan-wire-top`` failed at 8.35% (29.9 mm of
 358.0 mm: chain nets 20.0 mm, enable tree 6.3 mm, scan branches of shared nets 3.6 mm).
+
+LVS on T12 passed (7 of 7 items, 649 s); the command traces the GDS's metal and vias to the cells' pins,
+since the kit has no LVS deck, and takes the lanes as their pins.
+
+The routing check ran on T12 in a run of its own. Its first pass checks four strips of about 180 um, 26 to
+31 minutes each, and found 27 markers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Marker
+     - Between
+     - Count
+   * - end-of-line keep-out (M2 to M4)
+     - a top wire and the lane abstract's obstruction at a pin
+     - 22
+   * - end-of-line keep-out
+     - two top nets
+     - 4
+   * - minimum width
+     - a top net
+     - 1
+
+One of the first kind, in lane 0 at the west notch edge:
+
+.. code-block:: text
+
+   PIN in_valid  M4 (127.897 183.456 128.420 183.480)   lane frame, pin and its wire
+   OBS           M4 (127.895 183.479 127.969 183.553)   keep-out round a lane via, cut back from the pin
+   violation type: Lef58EolKeepOut  srcs: net:_03800_ inst:g_lane[0].g_present.u_lane
+   bbox = (138.8410, 194.4000) - (138.8410, 194.4230) on Layer M4
+
+The keep-out round a lane via next to the pin's inner end is cut back from the pin but still stands in the
+pin's end-of-line zone, so the top's wire that ends on the pin meets it. Cutting the keep-outs back from
+each pin by its end-of-line zone is the next step; it was not tried, since each top pass takes over two
+hours of sign-off. The router's own check passes all 27. The command's second pass, with another tile grid
+to drop false markers at tile edges, was still running when these records were written, so the check has
+no verdict on T12.
