@@ -44,7 +44,8 @@ the exact shapes. 235 pins take a wire. The unbloated abstract alone (B0) has 2.
 against 0.38 million, and lets the top's vias come within one spacing of the lane's vias on M3 to M6,
 which the abstract does not show, so the growth stays away from the pins.
 
-The laypnr checker counts none of these markers on the same layouts, so the probe runs in OpenROAD.
+The layout tool's own checker counts none of these markers on the same layouts, so the probe runs in
+OpenROAD.
 
 Pocket regions
 --------------
