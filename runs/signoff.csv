@@ -14,6 +14,7 @@ zdec,power_mw,282.416
 zdec,setup_slack_ns,0
 zdec,synth_cells,10633
 zdec,timed_endpoints,31127
+zdec,wire_length_um,357804
 zdec_lane,bench_page_cycles,3109
 zdec_lane,cell_area_um2,8379.29
 zdec_lane,core_area_um2,36377.2

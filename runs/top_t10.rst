@@ -183,8 +183,35 @@ One of the first kind, in lane 0 at the west notch edge:
    bbox = (138.8410, 194.4000) - (138.8410, 194.4230) on Layer M4
 
 The keep-out round a lane via next to the pin's inner end is cut back from the pin but still stands in the
-pin's end-of-line zone, so the top's wire that ends on the pin meets it. Cutting the keep-outs back from
-each pin by its end-of-line zone is the next step; it was not tried, since each top pass takes over two
-hours of sign-off. The router's own check passes all 27. The command's second pass, with another tile grid
+pin's end-of-line zone, so the top's wire that ends on the pin meets it. The router's own check passes all
+27.
+
+A trial in its own folder cut each keep-out back 60 nm round every signal pin in place of 0 (a copy of
+``lane_abstract.py`` outside the repository; the committed script is unchanged). The router's checker, run
+bare on one box of 75 x 160 um over the west pocket (it also counts false markers at its tiles' edges, so
+only the two runs' counts compare):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Top wire against lane obstruction
+     - Between top nets
+     - V4 faults (whole GDS)
+     - Sign-off slack, clocks, electrical
+   * - T12
+     - 7
+     - 17
+     - 0
+     - pass, hold +8.5 ps
+   * - trial, keep-outs 60 nm clear of the pins
+     - 0
+     - 14
+     - 0
+     - pass, hold +9.8 ps
+
+The change takes away the markers at the lane pins in that box and keeps the V4 spacing. It was not taken
+into the flow in this pass, because the top's full sign-off with the routing check takes more than three
+hours; it is the next change for the routing item. The markers between the top's own nets remain in both. The command's second pass, with another tile grid
 to drop false markers at tile edges, was still running when these records were written, so the check has
 no verdict on T12.
