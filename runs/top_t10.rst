@@ -212,6 +212,7 @@ only the two runs' counts compare):
 
 The change takes away the markers at the lane pins in that box and keeps the V4 spacing. It was not taken
 into the flow in this pass, because the top's full sign-off with the routing check takes more than three
-hours; it is the next change for the routing item. The markers between the top's own nets remain in both. The command's second pass, with another tile grid
-to drop false markers at tile edges, had not finished its first strip after 67 minutes and was stopped, so the check has
-no verdict on T12.
+hours; it is the next change for the routing item. The markers between the top's own nets remain in both.
+
+The command's second pass, with another tile grid to drop false markers at tile edges, had not finished its
+first strip after 67 minutes and was stopped, so the check has no verdict on T12.
