@@ -27,10 +27,12 @@ top-image: $(TOP_WORK)/place/zdec.png
 # written as cuts, which met the top's vias on the pins in 25 cut shorts that the router could not clear
 # (runs/top_closure.rst). The metal round each of them is blocked instead, 25 nm beyond the cut on each
 # layer where the via is not on a pin, so that the top's vias keep the V4 spacing to them (runs/top_t10.rst).
+# The keep-outs stop 60 nm short of every pin. The end-of-line keep-out of M4 and M5 reaches 48 nm beyond a
+# wire's end, and a keep-out inside it at a pin's inner end was a marker to the router's checker.
 # A placed lane, as CI takes it, has no vias yet. An empty LANE_ABSTRACT_ARGS writes the blocked abstract.
 ifeq ($(LANE_ODB),$(LANE_ROUTED_DB))
 LANE_VIA_KEEPOUT = --routed-def $(BUILD)/zdec_lane/final/zdec_lane.def \
-  --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --via-keepout 0.025
+  --tech-lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef --via-keepout 0.025 --pin-clearance 0.06
 endif
 LANE_ABSTRACT_ARGS ?= --open-tracks --blocked-layers M1,M2 --supply-piece 5.4 --pin-wires 30 \
   --exact-lef $(LANE_VIEWS)/zdec_lane_exact.lef $(LANE_VIA_KEEPOUT)

@@ -214,14 +214,16 @@ def pin_vias(def_path, tech_lef_path, corridors):
     return shapes
 
 
-def via_keepout(def_path, tech_lef_path, corridors, zones, pin_metal, margin, blocked_layers):
+def via_keepout(def_path, tech_lef_path, corridors, zones, pin_metal, margin, clearance, blocked_layers):
     """Metal obstructions round the lane's own vias near the pins.
 
     The abstract carries no cuts, and the lane's wires next to a via are no wider in it than in the
     layout, so the top's router can put a via on the next track beside a lane via, closer than the cut
     spacing. Near the pins, where the top's wires reach into the L, the metal round each lane via is
     blocked on each layer where the via is not on a pin or its wire. The top's wires, and so its vias, then
-    keep off the neighbouring tracks."""
+    keep off the neighbouring tracks. Each keep-out also stays a clearance away from every pin, because a
+    top wire that ends on a pin's inner end has its end-of-line zone there, and an obstruction inside that
+    zone is a marker to the router's checker."""
     areas = [box for boxes in corridors.values() for box in boxes] + [box for boxes in zones.values() for box in boxes]
     cuts = pin_vias(def_path, tech_lef_path, {"all": areas})
     shapes = {}
@@ -236,7 +238,8 @@ def via_keepout(def_path, tech_lef_path, corridors, zones, pin_metal, margin, bl
                     continue
                 pieces = [(box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin)]
                 for shape in on_pin:
-                    pieces = [piece for part in pieces for piece in subtract(part, shape)]
+                    clear = (shape[0] - clearance, shape[1] - clearance, shape[2] + clearance, shape[3] + clearance)
+                    pieces = [piece for part in pieces for piece in subtract(part, clear)]
                 shapes.setdefault(metal, set()).update(
                     tuple(round(value, 4) for value in piece) for piece in pieces)
     return shapes
@@ -271,6 +274,8 @@ def main():
                         help="with --open-tracks and --routed-def, block the metal round each lane via at the "
                              "pins by this margin in um, on the layers where the via is not on a pin, in place of "
                              "the cut obstructions")
+    parser.add_argument("--pin-clearance", type=float, default=0.0,
+                        help="with --via-keepout, keep each via keep-out this far in um from every pin")
     args = parser.parse_args()
     blocked_layers = [layer for layer in args.blocked_layers.split(",") if layer]
 
@@ -425,7 +430,7 @@ def main():
                   f"{sum(len(boxes) for boxes in exact.values())} exact shapes round them")
         if args.routed_def and args.via_keepout > 0:
             keepout = via_keepout(args.routed_def, args.tech_lef, corridors, zones, pin_metal,
-                                  args.via_keepout, blocked_layers)
+                                  args.via_keepout, args.pin_clearance, blocked_layers)
             output.extend(obstruction_lines(keepout))
             print(f"lane abstract: {sum(len(boxes) for boxes in keepout.values())} metal keep-outs round the "
                   f"lane's vias at the pins")
