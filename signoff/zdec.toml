@@ -1,6 +1,9 @@
 include = ["signoff/zdec.limits.toml", "signoff/zdec_bumps.toml"]
 design = "designs/zdec.json"
 
+# The routing check takes up to 26 minutes a strip on the top, close to its stock 30-minute time-out.
+patience = 3
+
 [files]
 synth = "build/zdec/netlist/synth.v"
 def = "build/zdec/final/zdec.def"
