@@ -276,6 +276,50 @@ def shapes_of(entry):
     return iterm_shapes(entry[1]) if entry[0] == "iterm" else bterm_shapes(entry[1])
 
 
+# PORT LEGS
+# The wire between a scan port and the first or last scan cell behind its repeaters carries only scan, and
+# cannot be shorter than the Manhattan distance between the two pins. This bounds what any routing of the
+# same pins and placement can reach.
+def centre(box):
+    return (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+
+
+def is_repeater(inst):
+    return REPEATER.match(inst.getMaster().getName()) and not inst.getMaster().isBlock()
+
+
+def leg_end(bterm):
+    net = bterm.getNet()
+    output = bterm.getIoType() == "OUTPUT"
+    for _ in range(1000):
+        if output:
+            ends = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+        else:
+            ends = [iterm for iterm in net.getITerms() if iterm.isInputSignal()]
+        if len(ends) != 1 or not is_repeater(ends[0].getInst()):
+            return ends
+        inst = ends[0].getInst()
+        follow = [iterm for iterm in inst.getITerms()
+                  if (iterm.isInputSignal() if output else iterm.isOutputSignal()) and iterm.getNet() is not None]
+        net = follow[0].getNet()
+    return []
+
+
+def port_legs(block):
+    total = 0
+    legs = 0
+    for bterm in block.getBTerms():
+        if not bterm.getName().startswith(("scan_in", "scan_out")) or bterm.getNet() is None:
+            continue
+        port_x, port_y = centre(bterm.getBBox())
+        ends = leg_end(bterm)
+        if not ends:
+            continue
+        total += min(abs(x - port_x) + abs(y - port_y) for x, y in (centre(iterm.getBBox()) for iterm in ends))
+        legs += 1
+    return legs, total
+
+
 def main():
     parser = argparse.ArgumentParser(description="Routed wire that only scan needs, against the total.")
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
@@ -370,6 +414,9 @@ def main():
     bound_share = 100.0 * (scan_total - figures["branch"][1] + bound) / total if total else 100.0
     print(f"scan wire: upper bound with each shared net's wire over its function pins' half-perimeter, "
           f"{bound / dbu:.1f} um, giving {bound_share:.2f}% (not checked)")
+    legs, leg_length = port_legs(block)
+    print(f"scan wire: lower bound of the {legs} legs between the scan ports and their first or last scan cell, "
+          f"{leg_length / dbu:.1f} um, {100.0 * leg_length / total if total else 0:.2f}% (not checked)")
     if unmatched_nets:
         print(f"scan wire: {unmatched_nets} shared nets have a functional pin that no wire reaches; their cut "
               f"wire counts as scan, so the figure is an upper bound")
