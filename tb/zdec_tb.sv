@@ -16,6 +16,7 @@ module zdec_tb;
   localparam int BIST_MARCH_CYCLES = 2560;  // lane BIST, ten operations on each of 256 addresses
   localparam int AXIL_LIMIT = 200;          // AXI4-Lite clock cycles for a handshake or response
   localparam real TCK_PERIOD_NS = 19.93;    // off the core clock grid, so the phase sweeps
+  localparam int REQUEST_LEAD = 2;          // core edges from frames sent to the first edge after a TAP update
 
   // REGISTER MAP
   localparam logic [11:0] REG_ID = 12'h000;
@@ -681,9 +682,11 @@ module zdec_tb;
     end
   endtask
 
-  // Polls MBIST_STATUS until every lane in `mask` reports done twice running, and checks that none failed.
-  // One capture can mix two core cycles, so a state passing from 1 to 2 can read as 3 once.
-  task automatic mbist_wait_done(input logic [MAX_LANES-1:0] mask, input int polls, input string what);
+  // Polls MBIST_STATUS until every lane in `mask` reports done twice running, and checks that the lanes in
+  // `failing` read every fail bit set and the others none. One capture can mix two core cycles, so a state
+  // passing from 1 to 2 can read as 3 once.
+  task automatic mbist_wait_done(input logic [MAX_LANES-1:0] mask, input int polls, input string what,
+                                 input logic [MAX_LANES-1:0] failing = '0);
     bit all_done;
     int done_polls;
     int count;
@@ -702,8 +705,9 @@ module zdec_tb;
     if (!all_done)
       report_error($sformatf("%s: BIST not done after %0d polls", what, polls));
     for (int i = 0; i < MAX_LANES; i++) begin
-      if (mbist_fail[i] !== 7'd0)
-        report_error($sformatf("%s: lane %0d BIST fail %b", what, i, mbist_fail[i]));
+      if (mbist_fail[i] !== (failing[i] ? 7'h7F : 7'h00))
+        report_error($sformatf("%s: lane %0d BIST fail %b, expected %b", what, i, mbist_fail[i],
+          failing[i] ? 7'h7F : 7'h00));
       if (!mask[i] && mbist_state[i] !== 2'd0)
         report_error($sformatf("%s: lane %0d not requested but reports state %0d", what, i, mbist_state[i]));
       if (i >= lane_count && mbist_fail[i] !== 7'd0)
@@ -825,6 +829,7 @@ module zdec_tb;
     if ($value$plusargs("seed=%d", seed))
       void'($urandom(seed));
     $display("run %s", test);
+    fakeram_fault::lanes = '0;
 
     // All three resets asserted before the first clock edge and held for their minimum length
     #(0.1);
@@ -1182,6 +1187,77 @@ module zdec_tb;
         check_lane_use(all_lanes, 16, 0, "after BIST");
         if (lane_delta[2] == 0 || lane_delta[5] == 0)
           report_error("lane 2 or 5 took no frame after BIST");
+
+        // Every lane requested while each holds a frame whose page has not come back. A lane runs only once
+        // its page has left it, so no capture shows more lanes running or done than pages have come back.
+        count = pages_done;
+        for (int i = 0; i < lane_count; i++)
+          send_frames(lit_first + i % lit_count, 1);
+        while (send_queue.size() > 0 || drive_frame >= 0)
+          @(posedge clk);
+        mbist_request(1'b1, all_lanes);
+        for (int poll = 0; poll < 30; poll++) begin
+          int running;
+          int done;
+
+          mbist_read();
+          running = 0;
+          done = 0;
+          for (int i = 0; i < lane_count; i++) begin
+            running += mbist_state[i] >= 2'd2;
+            done += mbist_state[i] == 2'd3;
+          end
+          if (running > pages_done - count)
+            report_error($sformatf("%0d lanes running or done with %0d of %0d pages back", running, pages_done - count,
+              lane_count));
+          if (done == lane_count)
+            break;
+        end
+        mbist_wait_done(all_lanes, 4, "every lane holding a frame");
+        if (pages_done - count != lane_count)
+          report_error($sformatf("%0d of %0d pages back when BIST was done on every lane", pages_done - count, lane_count));
+        mbist_request(1'b0, 8'h00);
+        wait_drained("pages held over a BIST request");
+
+        // A request that meets a frame chosen in the cycle before the hold, on each lane. With two lanes
+        // enabled, a one-byte frame starts on the first, and the choice of the second for a literal-heavy
+        // frame is registered as the hold rises, so that the frame still starts on a held lane. Its page must
+        // come back and every lane's run must end. The frames go out a set number of core edges before the
+        // first edge after the TAP update, with one edge more and one less for the dispatcher's latency.
+        load_malformed(80, 1, bad_first, bad_count);
+        for (int lane = 0; lane < lane_count && errors == 0; lane++) begin
+          logic [7:0] pair;
+
+          // A frame on the lane alone makes it the last choice, so the pair starts on the other lane.
+          pair = 8'(1 << lane) | 8'(1 << ((lane + lane_count - 1) % lane_count));
+          write_reg(REG_CONTROL, 32'(1) << lane);
+          send_frames(bad_first, 1);
+          wait_drained("one-byte frame before a request against a frame start");
+          write_reg(REG_CONTROL, 32'(pair));
+          wait_cycles(16);
+
+          for (int lead = REQUEST_LEAD - 1; lead <= REQUEST_LEAD + 1 && errors == 0; lead++) begin
+            real    update_ns;
+            longint update_edge;
+
+            // The update comes at the fourteenth rising edge of tck in the shift.
+            tap_instruction(IR_MBIST_CTRL);
+            update_ns = $realtime + 14 * TCK_PERIOD_NS;
+            update_edge = longint'($floor(update_ns / period_ns + 0.5)) + 1;
+            fork
+              tap_shift(1'b0, 1 + MAX_LANES, {119'd0, all_lanes, 1'b1}, value);
+              begin
+                #((update_edge - lead) * period_ns - $realtime);
+                send_frames(bad_first, 1);
+                send_frames(lit_first, 1);
+              end
+            join
+            mbist_wait_done(all_lanes, 30, $sformatf("request against a frame start on lane %0d, %0d edges", lane, lead));
+            mbist_request(1'b0, 8'h00);
+            wait_drained($sformatf("frames around a request, lane %0d, %0d edges", lane, lead));
+          end
+        end
+        write_reg(REG_CONTROL, 32'(all_lanes));
       end
 
       // A BIST request across a core reset starts nothing; TAP reset after a run
@@ -1259,7 +1335,15 @@ module zdec_tb;
             report_error($sformatf("lane %0d took no frame after its run was aborted", i));
         expect_reg(REG_STATUS, 32'h0, '1, "STATUS after a run aborted by the core reset");
 
-        // A full run after the aborted one passes on every lane
+        // Every macro of every lane with one bit stuck, for one run on some of the lanes. Each fail bit of a
+        // lane that ran reads 1, and the lanes left out keep theirs at 0.
+        mbist_request(1'b0, 8'h00);
+        fakeram_fault::lanes = all_lanes;
+        mbist_request(1'b1, 8'h2D & all_lanes);
+        mbist_wait_done(8'h2D & all_lanes, 30, "stuck bits in every macro", 8'h2D & all_lanes);
+        fakeram_fault::lanes = '0;
+
+        // A full run after the aborted one and the failing one passes on every lane
         mbist_request(1'b0, 8'h00);
         mbist_request(1'b1, all_lanes);
         mbist_wait_done(all_lanes, 30, "every lane after an aborted run");
