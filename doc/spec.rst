@@ -294,7 +294,11 @@ BIST against traffic
   being sent to it and no choice for it is registered. A choice registered as the hold rises can still
   start its frame there, and the lane's BIST then waits until that frame's page has left the lane. The
   dispatcher reports this idle state from a register, a cycle late, because the sequencer sits in another
-  pocket. That is safe because a held lane is never chosen again, so its idle state can only rise.
+  pocket. In the hold's first cycle that report predates a choice registered just before the hold arrived,
+  so the sequencer takes it only from the hold's second cycle on. From then on it is safe because a held
+  lane is never chosen again, so its idle state can only rise. Taken in the first cycle, the report let
+  ``bist_start`` reach a lane in pocket 1 in the same cycle as that frame's first beat; the lane refused the
+  beat, never became idle, and the session never ended (top bench, ``mbist`` run).
 - The lane starts its run once it is idle and takes no new frame until ``bist_start`` falls. When the
   request is dropped the lane restarts its rings from empty and returns to service.
 - A lane that is running when the session ends, by the request falling or by a TAP reset, keeps its
@@ -442,7 +446,9 @@ Decisions in the models
 - The BIST gate reads the registered choice, in the models as in the RTL, so a choice registered as the
   hold rises still starts and the lane's BIST waits for that frame. The message model keeps a choice until
   it commits, while the RTL, and the pipeline model, make it again in every cycle without a frame start.
-  That only changes which free lane is chosen.
+  That only changes which free lane is chosen. The models read the gate in the cycle it is computed, without
+  the register on the way to the sequencer, and do not model the lane's input slice, so they could not show
+  the first-cycle race in BIST against traffic. The top bench covers it.
 - In the pipeline model the grant's way west and the last beat's way east to the collector are free
   inputs of at least one cycle each, shorter than in the RTL, which only brings the page ends closer.
 

@@ -207,8 +207,9 @@ module zdec_dispatch #(
                           && !(choice_valid && choice == LANE_BITS'(i));
   end
 
-  // The BIST sequencer sits in another pocket, so idle leaves here from a register. A cycle late is safe:
-  // a held lane is never chosen again, so its idle can only rise while it is held.
+  // The BIST sequencer sits in another pocket, so idle leaves here from a register. The sequencer takes it
+  // from the hold's second cycle on, when it covers every choice of the lane. A held lane is never chosen
+  // again, so from then on its idle can only rise.
   always_ff @(posedge clk) begin
     if (!rst_n)
       lane_idle <= '0;

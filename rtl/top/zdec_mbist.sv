@@ -67,15 +67,26 @@ module zdec_mbist #(
   // A lane that is running when the session ends keeps its start until it reports done, so a
   // TAP reset lets the run finish and dispatch stays away from the lane meanwhile.
   logic [LANES-1:0] requested;
+  logic [LANES-1:0] held_before;  // requested in the previous cycle too
 
   assign requested = session ? session_mask : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
+      held_before <= '0;
+    else
+      held_before <= requested;
+  end
+
+  // The dispatcher's idle comes from a register. In the hold's first cycle it predates a choice of the
+  // lane registered just before the hold arrived, whose frame can still start, so it is taken only from
+  // the second cycle on.
+  always_ff @(posedge clk) begin
+    if (!rst_n)
       lane_start <= '0;
     else begin
       for (int i = 0; i < LANES; i++) begin
-        if (requested[i] && lane_idle[i])
+        if (requested[i] && held_before[i] && lane_idle[i])
           lane_start[i] <= 1'b1;
         else if (!requested[i] && lane_done[i])
           lane_start[i] <= 1'b0;
