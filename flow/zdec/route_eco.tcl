@@ -35,6 +35,11 @@ if {[info exists ::env(TOP_ECO_SETTINGS)]} {
   source $::env(TOP_ECO_SETTINGS)
 }
 repair_timing -setup -hold -hold_margin 10 -verbose
+
+# A hold buffer can drive a long wire between pockets, whose slew at SS then broke the limit (T14), so slew
+# is repaired after hold, and hold again after that.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 10 -verbose
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
