@@ -58,7 +58,8 @@
    "+test=reset",
    "+test=reset_start +verilator+rand+reset+2 +verilator+seed+7",
    "+test=bist",
-   "+test=ring_reserve"
+   "+test=ring_reserve",
+   "+test=rle_section"
   ]
  },
  "spec": "doc/spec.rst",

@@ -431,6 +431,7 @@ module zdec_lane_tb;
         send_case("twoblock");
         send_case("fse");
         send_case("bigblock");
+        send_case("rare");
         wait_drained("formats");
       end
 
@@ -645,6 +646,19 @@ module zdec_lane_tb;
         wait_cycles(600);
         ready_percent = 100;
         wait_drained("ring_reserve");
+
+        // RLE block waiting for its reservation
+        // The first page's copy reads its literals only after a long match, so the next frame's RLE block
+        // waits for literal ring space. The RLE block holds no frame ring bytes, and its frame is long
+        // enough that the ring fills up to the next block, over 4,096 bytes past the RLE byte.
+        send_case("rle_wait");
+        wait_drained("rle_wait");
+      end
+
+      // RLE literals whose sequence section must stay in the frame ring while the literals are written
+      "rle_section": begin
+        send_case("rle_section");
+        wait_drained("rle_section");
       end
 
       default: report_error({"unknown test ", test});

@@ -363,6 +363,93 @@ def case_ring_reserve():
                 RING_NEXT_LITERALS, start, streams[3], tail_needed))]
 
 
+RARE_MATCH_LENGTH = 33           # match-length code 30
+
+
+def case_rare():
+    rng = random.Random(8800)
+    frames = []
+    frame, _ = small_block(literals=b"abca", sequences=[(4, 4092, 4)], literal_mode="huffman4")
+    frames.append(Frame(frame.finish(), "four Huffman streams for 4 literals, one in each", reason="literals_header"))
+    frames.append(good_frames()[0])
+
+    # One match of length 33 gives code 30 a probability below one in the match-length table.
+    sequences = []
+    position = 0
+    for index in range(120):
+        literal_length = rng.randint(0, 12)
+        match_length = RARE_MATCH_LENGTH if index == 60 else rng.choice((3, 4, 5, 6, 7, 9, 12, 18, 24))
+        position += literal_length
+        sequences.append((literal_length, match_length, rng.randint(1, max(1, position))))
+        position += match_length
+    literals = sum(sequence[0] for sequence in sequences) + PAGE_BYTES - position
+    data = literal_bytes(rng, literals, list(range(97, 123)), 0.8)
+    frame = encoder.FrameEncoder()
+    frame.compressed_block(data, sequences, last=True, less_than_one=True, literal_mode="raw",
+                           modes=("predefined", "predefined", "fse"))
+    frames.append(finished(frame, "match-length FSE table whose code 30 has a probability below one"))
+    return frames
+
+
+RLE_WAIT_LITERALS = 3600
+RLE_WAIT_RUN = 520
+RLE_WAIT_PADS = 10
+RLE_SECTION_PADS = 14
+
+
+def slow_copy_frame(rng):
+    """A page whose copy reads one literal, makes a long match at offset 1 and then reads the rest."""
+    data = literal_bytes(rng, RLE_WAIT_LITERALS, list(range(256)), 0.3)
+    frame = encoder.FrameEncoder()
+    frame.compressed_block(data, [(1, PAGE_BYTES - RLE_WAIT_LITERALS, 1)], literal_mode="raw",
+                           modes=("predefined", "predefined", "predefined"), last=True)
+    return frame
+
+
+def padding_block(frame, rng):
+    """Eight literals of symbols 0 and 127 behind a 65-byte table of direct weights."""
+    data = bytes([0, 127]) + bytes(rng.choice((0, 127)) for _ in range(6))
+    frame.compressed_block(data, [], literal_mode="huffman1", weights="direct")
+    return len(data)
+
+
+def long_rle_frame(rng, section, pads):
+    """A frame of over 4,112 bytes whose first block has RLE literals, with its next block on the
+    following ring word, so that the frame ring can fill up to one word short of that block."""
+    frame = encoder.FrameEncoder(size_bytes=4)
+    if section:
+        sequences = [(10, 20, 5)] * 12
+        frame.compressed_block(bytes([0x5A]) * RLE_WAIT_RUN, sequences, literal_mode="rle",
+                               modes=("predefined", "predefined", "predefined"))
+        used = RLE_WAIT_RUN + 12 * 20
+    else:
+        frame.rle_block(0x5A, RLE_WAIT_RUN)
+        used = RLE_WAIT_RUN
+    for _ in range(pads):
+        used += padding_block(frame, rng)
+    frame.raw_block(bytes(rng.randrange(256) for _ in range(PAGE_BYTES - used)), last=True)
+    if len(frame.finish()) < 4128:
+        raise SystemExit("long_rle_frame: frame too short to fill the ring past its first block")
+    return frame
+
+
+def case_rle_wait():
+    rng = random.Random(8900)
+    slow = slow_copy_frame(rng)
+    waits = long_rle_frame(rng, False, RLE_WAIT_PADS)
+    return [finished(slow, "%d raw literals, one read before a %d-byte match at offset 1" % (
+                RLE_WAIT_LITERALS, PAGE_BYTES - RLE_WAIT_LITERALS)),
+            finished(waits, "RLE block of %d, then %d padding blocks and a raw block, %d bytes" % (
+                RLE_WAIT_RUN, RLE_WAIT_PADS, len(waits.finish())))]
+
+
+def case_rle_section():
+    rng = random.Random(8950)
+    frame = long_rle_frame(rng, True, RLE_SECTION_PADS)
+    return [finished(frame, "RLE literals of %d and 12 sequences, then %d padding blocks and a raw block, %d bytes" % (
+                RLE_WAIT_RUN, RLE_SECTION_PADS, len(frame.finish())))]
+
+
 # MALFORMED CASES
 def sentence_page(seed):
     rng = random.Random(seed)
@@ -634,6 +721,9 @@ CASES = [
     ("allzero", case_allzero),
     ("bigblock", case_bigblock),
     ("ring_reserve", case_ring_reserve),
+    ("rare", case_rare),
+    ("rle_wait", case_rle_wait),
+    ("rle_section", case_rle_section),
     ("workload", lambda: reference_frames(16)),
     ("workload_litheavy", lambda: literal_heavy_frames(16)),
 ]
