@@ -586,8 +586,11 @@ from the block's first word, if every literal has been consumed) to the block's 
 
 Huffman and treeless sections wait until the whole section is below ``avail_pos``, because their streams are
 read backwards. Raw sections stream in as their bytes arrive. The Huffman unit holds the frame ring
-(``hold_valid``) for raw, Huffman and treeless jobs only. It does not hold it for RLE jobs, ``LIT_ERROR`` jobs and
-jobs passed on after an error.
+(``hold_valid``) for raw, Huffman and treeless jobs, and for RLE literal sections of compressed blocks, whose
+sequence section must stay in the ring until the sequence unit holds it. It does not hold it for RLE blocks,
+``LIT_ERROR`` jobs and jobs passed on after an error. Without the hold on an RLE section, the writer
+overwrote the block's sequence section while the literals were written, and a valid frame of 4,305 bytes
+came back as an error page (lane bench, ``rle_section`` run).
 
 Each sequence job carries the block's ``lit_start`` and ``lit_count``. A block that failed reports the
 regenerated size it reserved. A job passed on after an error reports 0, with ``lit_start`` at the current

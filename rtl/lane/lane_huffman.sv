@@ -360,7 +360,8 @@ module lane_huffman
   always_comb begin
     job_hold_next = job_hold;
     if (accept)
-      job_hold_next = (lit_job.kind inside {LIT_RAW, LIT_HUF, LIT_TREELESS}) && !(frame_error && !lit_job.first_block);
+      job_hold_next = ((lit_job.kind inside {LIT_RAW, LIT_HUF, LIT_TREELESS}) || (lit_job.kind == LIT_RLE && lit_job.has_seq))
+                      && !(frame_error && !lit_job.first_block);
     else if (out_load)
       job_hold_next = 1'b0;
 
