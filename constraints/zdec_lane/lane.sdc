@@ -39,13 +39,11 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_256x32}]
 
 # DRIVERS AND LOADS
-set data_inputs [get_ports {rst_n in_data* in_keep* in_last in_valid out_ready bist_start}]
-set scan_inputs [get_ports scan_in*]
+set data_inputs [get_ports {rst_n in_data* in_keep* in_last in_valid out_ready bist_start scan_in*}]
 set data_outputs [get_ports {in_ready out_data* out_error out_last out_valid bist_done bist_fail*}]
 set scan_outputs [get_ports scan_out*]
 if {![info exists lane_views]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $data_inputs
-  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $scan_inputs
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
 }
 set_load 4 [all_outputs]
@@ -69,10 +67,3 @@ set_output_delay {*}$outside -min 0 $data_outputs
 set half_budget [expr {0.3 * $clk_period}]
 set_output_delay {*}$outside -clock_fall -max $half_budget $scan_outputs
 set_output_delay {*}$outside -clock_fall -min 0 $scan_outputs
-
-# SCAN INPUTS
-# In the lower row each chain enters from the pocket's lockup latch, which opens on the falling edge, so the
-# scan inputs also count from that edge with 60% of the half cycle outside. With the full-cycle budget the
-# lane kept up to 500 ps for scan_in[0], and the top missed setup there by 62 ps (T16).
-set_input_delay {*}$outside -clock_fall -max $half_budget $scan_inputs
-set_input_delay {*}$outside -clock_fall -min 0 $scan_inputs
