@@ -200,11 +200,81 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
      - 0 at the end of global route
      - 0 router violations; deck passes (530 of 2,646 windows sampled)
      - 16,328 placed top cells, die 620.2 x 417.4 um
+   * - L9
+     - 7de438b
+     - lane
+     - sign-off (SIGNOFF PASS), layout of L6
+     - +41.2
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - die 37,164 um2
+   * - T13
+     - 836a81a
+     - top, six lanes
+     - GDS with a routed ECO, sign-off in parts (LVS not run); flat timing
+     - 0 (latch borrowing; every mode and corner)
+     - 0
+     - +9.8 (FF)
+     - 0 at the end of global route
+     - routing check passes; deck passes (530 of 2,646 windows sampled)
+     - 15,672 placed top cells
+   * - T14
+     - 7de438b
+     - top, six lanes
+     - GDS; sign-off part A stopped after electrical failed
+     - met
+     - 0
+     - met
+     - 0 at the end of global route
+     - 0 router violations
+     - not recorded
+   * - T15
+     - d9e7040
+     - top, six lanes
+     - GDS; sign-off without routing, DRC and LVS
+     - 0 (latch borrowing)
+     - 0
+     - +17.9 (FF)
+     - 0 at the end of global route
+     - 0 router violations, 0 (V4 rule alone)
+     - not recorded
+   * - L10, L10b
+     - eabc301, 4ea1bbc
+     - lane
+     - GDS; L10b sign-off (see the README)
+     - +61.9 (flow)
+     - not recorded
+     - +17.5 (flow)
+     - 0
+     - 0 router violations
+     - die 37,164 um2
+   * - L11
+     - 0e2c359 (reverted)
+     - lane
+     - sign-off failed (scan input budget, port buffers)
+     - +44.3
+     - 0
+     - not recorded
+     - 0
+     - deck passes
+     - die 37,164 um2
+   * - T16
+     - 4ea1bbc
+     - top, six lanes
+     - GDS; not signed off
+     - -61.8 (flow, eco mode)
+     - -1,277 (flow)
+     - +16.8 (flow)
+     - 0 at the end of global route
+     - 0 router violations
+     - not recorded
 
 L3 and L4 carry the same RTL: L3 is the routed and signed-off run of it. T2 is timed at SS with ideal
 clocks and placement parasitics.
 
 Records: ``trial_netlist.rst`` (L1, L2, T1 and the choice of ``LANES``), ``lane_signoff.rst`` (L3),
 ``top_placement.rst`` (T2, T3), ``top_route.rst`` (L5, T5, T6), ``top_closure.rst`` (L6, T8 and its trial
-folders), ``top_t9.rst`` (L7, T9), ``top_t10.rst`` (L8, T10 to T12), ``scan_wire.rst`` (the lane's
+folders), ``top_t9.rst`` (L7, T9), ``top_t10.rst`` (L8, T10 to T12), ``top_t13.rst`` (L9 to L11, T13 to T16), ``scan_wire.rst`` (the lane's
 scan-only wire, three trial attempts).
