@@ -85,7 +85,8 @@ ci:
 # checks on the final databases. Every step runs even when an earlier one fails, so that one run shows all
 # that is open; the target fails if any of them did.
 OWN_SIGNOFF_CHECKS = check-floorplan lane-checks top-check top-final-check top-bumps-check vt-share vt-share-broken \
-  scan-shift-lane scan-shift-lane-broken scan-shift-top scan-shift-top-broken bist-sim-top bist-sim-top-broken \
+  scan-shift-lane scan-shift-lane-broken scan-shift-top scan-shift-top-broken scan-join-paths scan-join-paths-broken \
+  bist-sim-top bist-sim-top-broken \
   reset-x-lane reset-x-top reset-x-lane-broken reset-x-top-broken scan-wire-lane scan-wire-lane-broken \
   scan-wire-top flat-timing-lane flat-timing-lane-broken flat-timing-top
 .PHONY: signoff

@@ -1012,6 +1012,17 @@ another lane's input pin gets only the 250 ps left between the two lanes' shares
 The lane's scan outputs leave through lockup latches that open on the falling edge of ``clk``, so their
 output delay counts from that edge and is 60% of the half cycle (3 ns in ``shift``).
 
+A joined lane chain runs from the upper lane's scan output through the pocket's lockup latch into the lower
+lane's scan input. Both latches open on the falling edge, so at 1.25 ns the path has half a cycle, less than
+the two lanes' shares (250 ps out, 500 ps in) and the pocket's wires and latch together. The path carries
+data only in ``shift``, where it is timed at the 10 ns cycle. In ``func``, ``capture``, ``bist`` and ``tap``
+``scan_en`` is held at 0, every scan flop takes D, and no SI pin is observed, so the top's constraints make
+the path from each pocket latch false in those modes. The proof is structural, on the final netlists of
+both levels (``make scan-join-paths``): each pocket latch drives only one lane scan input, and each lane scan
+input reaches only SI pins of scan flops whose SE comes from ``scan_en`` through buffers. The check fails on
+a copy of the lane netlist in which one such flop takes SE from ``test_mode`` (``make
+scan-join-paths-broken``).
+
 .. list-table::
    :header-rows: 1
 

@@ -113,6 +113,17 @@ if {$top_mode eq "shift"} {
   set_output_delay {*}$core_side -clock_fall -min 0 [get_ports scan_out*]
 }
 
+# JOINED LANE CHAINS
+# Each pocket lockup latch drives only scan_in[k] of its lower lane, and inside the lane each scan input
+# reaches only SI pins of scan flops whose SE is scan_en. Wherever scan_en is held at 0, every scan flop takes
+# D and no SI pin is observed, so the path from the latch carries no function. The path runs from the upper
+# lane's falling-edge scan output through two latches that are open in the same phase, so at 1.25 ns it
+# would have half a cycle for both lanes' port budgets. In shift it keeps its setup and hold checks at the
+# 10 ns shift cycle. Proof on the final netlists: make scan-join-paths (tests/scan/scan_join_paths.py).
+if {$top_mode in {func capture bist tap eco}} {
+  set_false_path -from [get_cells *.scan_lockup.u_latch]
+}
+
 # RESETS
 # Each reset is asserted asynchronously and released through a synchronizer of its own clock; in test modes
 # the reset pins drive the registers directly and are timed as data.

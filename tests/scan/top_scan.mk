@@ -43,3 +43,21 @@ scan-shift-top-broken: $(TOP_SCAN_NETLIST) $(CHECK_CELLS)
 	python3 tests/scan/break_join.py $(TOP_SCAN_NETLIST) $(TOP_SCAN_JOINS) $(SCAN_BROKEN)/cut.v --cut $(SCAN_CUT_CHAIN)
 	$(SCAN_SHIFT_TOP_RUN) --netlist $(SCAN_BROKEN)/cut.v --work $(SCAN_BROKEN)/cut \
 	  --expect-fail --failing-chains $(SCAN_CUT_CHAIN)
+
+# SCAN JOIN PATHS
+# The proof behind the top's false path from the pocket lockup latches outside shift (constraints/zdec):
+# each latch reaches one lane scan input, and each lane scan input only SI pins of scan flops whose SE is
+# scan_en. The broken copy moves the SE of the flop behind scan_in[0] to test_mode and must fail.
+.PHONY: scan-join-paths scan-join-paths-broken
+SCAN_JOIN_LATCHES ?= 24
+SCAN_JOIN_RUN = python3 tests/scan/scan_join_paths.py --top $(TOP_SCAN_NETLIST) --latches $(SCAN_JOIN_LATCHES)
+
+scan-join-paths: $(TOP_SCAN_NETLIST)
+	@$(need_scan_inputs)
+	$(SCAN_JOIN_RUN) --lane $(LANE_SCAN_NETLIST)
+
+scan-join-paths-broken: $(TOP_SCAN_NETLIST)
+	@$(need_scan_inputs)
+	mkdir -p $(SCAN_BROKEN)
+	python3 tests/scan/break_scan_join_path.py $(LANE_SCAN_NETLIST) $(SCAN_BROKEN)/scan_join_lane.v
+	$(SCAN_JOIN_RUN) --lane $(SCAN_BROKEN)/scan_join_lane.v --expect-fail
