@@ -53,6 +53,45 @@ puts "STAGE cts_leaves grouped $grouped"
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+
+# LEAVES OF ONE LOAD
+# The tree builder puts a leaf buffer on the spot of its loads, but by the end of this step the top's
+# output lockup latch of scan_out[25] stood 52 um from its own leaf (T17, T18), and the leaf's BUFx2 then
+# clocked the latch 77 ps after the mean of the port registers, over the limit of 62.5 ps. A leaf buffer
+# (clkbuf_leaf_*) that clocks one cell alone moves beside that cell once the cells are legal, and a second
+# legalizing finds it a site there.
+set beside 0
+set farthest_leaf 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]] || ![[$inst getMaster] isCore]} {
+    continue
+  }
+  set output [lsearch -inline -not [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : ""}}] ""]
+  if {$output eq "" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads [lsearch -all -inline -not [[$output getNet] getITerms] $output]
+  if {[llength $loads] != 1 || [llength [[$output getNet] getBTerms]] > 0} {
+    continue
+  }
+  set load [[lindex $loads 0] getInst]
+  if {[[$load getMaster] isBlock] || [$load getGroup] ne [$inst getGroup]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  lassign [$load getLocation] load_x load_y
+  set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+  if {$distance == 0} {
+    continue
+  }
+  set farthest_leaf [expr {max($farthest_leaf, $distance)}]
+  $inst setLocation $load_x $load_y
+  incr beside
+}
+puts "STAGE cts_leaves beside_their_load $beside farthest [format %.2f [expr {double($farthest_leaf) / [$block getDefUnits]}]] um"
+detailed_placement
+check_placement -verbose
+
 estimate_parasitics -placement
 
 # NOTCH CELLS
