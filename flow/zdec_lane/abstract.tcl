@@ -25,6 +25,21 @@ if {$view eq "lef"} {
   }
   puts "notch: $removed blockages removed"
 
+  # The M6 blockages over the M5 pins' inner ends (route_pins.tcl) only keep the lane's own wires off; the
+  # top's vias onto those pins land there.
+  set pin_ends 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] ne "M6"} {
+      continue
+    }
+    if {([$box yMax] == $notch_y && [$box xMin] >= $notch_x) || ([$box xMax] == $notch_x && [$box yMin] >= $notch_y)} {
+      odb::dbObstruction_destroy $obstruction
+      incr pin_ends
+    }
+  }
+  puts "notch: $pin_ends pin-end blockages removed"
+
   # Shapes are grown only by the least spacing. Grown further, they merge into blocks that close the
   # stretch between the pins and the notch edge, and the top's router finds no access to some pins.
   set lef_file $view_dir/zdec_lane.lef
