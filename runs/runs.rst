@@ -270,11 +270,62 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
      - 0 at the end of global route
      - 0 router violations
      - not recorded
+   * - T17
+     - eeab96a
+     - top, six lanes
+     - GDS; sign-off without routing, DRC and LVS: clocks failed (port skew 76.8 ps)
+     - 0 (latch borrowing)
+     - 0
+     - +17.4 (FF)
+     - not recorded
+     - not recorded
+     - cell area 2,289 um2
+   * - T18
+     - 97b026e (leaf moved before legalizing)
+     - top, six lanes
+     - GDS; slack and clocks only: clocks failed (port skew 76.4 ps)
+     - 0 (latch borrowing)
+     - 0
+     - +16.7 (FF)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - T19
+     - 97b026e
+     - top, six lanes
+     - GDS; slack and clocks only, both passed
+     - 0 (latch borrowing)
+     - 0
+     - +18.6 (FF)
+     - 0 at the end of global route
+     - 9 router violations (``out_data[12]`` of each lane)
+     - not recorded
+   * - L12
+     - dd00bc5
+     - lane
+     - GDS and sign-off (see the README)
+     - +87.6 (flow)
+     - 0
+     - +13.6 (flow)
+     - 0
+     - 0 router violations
+     - die 37,164 um2
+   * - T20
+     - dd00bc5
+     - top, six lanes
+     - GDS and sign-off (see the README)
+     - 0 (flow, eco mode)
+     - 0
+     - +11.3 (flow)
+     - 1 at the end of global route
+     - 0 router violations
+     - see the README
 
 L3 and L4 carry the same RTL: L3 is the routed and signed-off run of it. T2 is timed at SS with ideal
 clocks and placement parasitics.
 
 Records: ``trial_netlist.rst`` (L1, L2, T1 and the choice of ``LANES``), ``lane_signoff.rst`` (L3),
 ``top_placement.rst`` (T2, T3), ``top_route.rst`` (L5, T5, T6), ``top_closure.rst`` (L6, T8 and its trial
-folders), ``top_t9.rst`` (L7, T9), ``top_t10.rst`` (L8, T10 to T12), ``top_t13.rst`` (L9 to L11, T13 to T16), ``scan_wire.rst`` (the lane's
+folders), ``top_t9.rst`` (L7, T9), ``top_t10.rst`` (L8, T10 to T12), ``top_t13.rst`` (L9 to L11, T13 to T16),
+``top_t17.rst`` (T17 to T20, L12), ``scan_wire.rst`` (the lane's
 scan-only wire, three trial attempts).
