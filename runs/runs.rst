@@ -303,23 +303,23 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
    * - L12
      - dd00bc5
      - lane
-     - GDS and sign-off (see the README)
-     - +87.6 (flow)
+     - GDS; SIGNOFF PASS, 28 passed
+     - +101 (SS)
      - 0
-     - +13.6 (flow)
+     - +10.8 (FF)
      - 0
      - 0 router violations
      - die 37,164 um2
    * - T20
      - dd00bc5
      - top, six lanes
-     - GDS and sign-off (see the README)
-     - 0 (flow, eco mode)
+     - GDS; sign-off in parts: 23 passed, DRC and LVS pass, routing check not ended
+     - 0 (latch borrowing)
      - 0
-     - +11.3 (flow)
+     - +8.4 (FF)
      - 1 at the end of global route
-     - 0 router violations
-     - see the README
+     - 0 router violations; deck passes (530 windows)
+     - cell area 2,218 um2
 
 L3 and L4 carry the same RTL: L3 is the routed and signed-off run of it. T2 is timed at SS with ideal
 clocks and placement parasitics.

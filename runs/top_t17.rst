@@ -92,3 +92,50 @@ L12 routed with 0 violations; its flow reads setup +87.6 ps and hold +13.6 ps. T
 with an overflow of one track on one gcell edge, and detailed routing with 0 violations, before and after
 the ECO; the eco mode ends with setup met (0 ps) and hold +11.3 ps, and three leaves moved beside their
 loads (13.5 um at most).
+
+Sign-off of L12 and T20
+-----------------------
+
+L12 gives SIGNOFF PASS (28 passed, 1,630 s with other runs beside it; setup +101 ps at SS, hold +10.8 ps
+at FF, 46.26 mW, coverage 97.2% and 95.9%, mutants 90% and 90%, the same five lane survivors as L10b). The
+run first went to a folder of its own; the top's ``levels`` check then found no lane run on the new GDS and
+the top counted the lanes without their power (5.04 mW in all). The lane was run again into the command's
+own folder, which the top and flat timing read, with the same verdict and figures.
+
+T20, in parts (``--only``, each with its own folder):
+
+.. code-block:: text
+
+   SIGNOFF PARTIAL zdec (not signed off): 23 passed; open: placement, macros, goals; not applicable: frozen, antenna, rebuilt, faults, record; not run: routing, drc, lvs
+   figures: ... power_mw=282.61 period_ns=1.25 setup_slack_ns=0 hold_slack_ns=0.00839 ...
+   PASS  drc          3 of 3 items passed, 5833 s
+   PASS  lvs          7 of 7 items passed, 876 s
+
+IR drop is 0.87% on VDD and 0.74% on VSS. Placement reads 4,314 overlaps and macros 133,585, the lane read
+as a rectangle (pending rows). Mutants pass; the four survivors are T13's three and survivor 110 above.
+The own checks on T20 and L12 (``top-check``, ``top-final-check``, ``top-bumps-check``, ``vt-share``,
+``scan-join-paths``, ``scan-shift-top``, ``bist-sim-top``, ``reset-x-top``, ``check-floorplan``,
+``lane-checks``, ``scan-shift-lane``, ``reset-x-lane``, ``flat-timing-lane``, each ``-broken`` run where
+one exists) pass. ``scan-wire-lane`` reads 6.45% and ``scan-wire-top`` 8.32%, both over 3% (pending
+rows). Flat timing of the lane: +101.1 ps setup and +10.6 ps hold at FF, in four modes; an earlier run of
+it read L10b's netlist, still in the lane's sign-off folder then, and its figures are not used. Flat
+timing of the top (``make flat-timing-top``, T20 with L12 in every lane) passes in five modes at SS and FF:
+setup met (0 ps, latch borrowing), hold +38.2 ps at SS and +12.9 ps at FF.
+
+The routing check on T20 had not ended when this record was written. Its first pass (tiles of 17 um)
+found markers between the top's own nets only, none at a lane pin:
+
+.. code-block:: text
+
+   strip 1  Corner Spacing   (179.4470, 205.9380) - (179.4550, 205.9560) on M2
+   strip 2  Lef58EolKeepOut  (201.9550, 179.8740) - (201.9550, 179.8920) on M2
+   strip 2  Lef58EolKeepOut  (337.9270, 206.9100) - (337.9270, 206.9280) on M2
+   strip 2  Lef58EolKeepOut  (337.9270, 207.7560) - (337.9270, 207.7740) on M2
+   strips 3 and 4: none
+
+The corner-spacing marker lies at the height of T13's four, which that check's second pass dropped. The
+second pass (tiles of 21.3 um) found none of the first pass's markers in its strips 1 and 2, and 16 others:
+one corner spacing on M4 at (144.461, 210.936) in strip 1, and in strip 2 fourteen spacing, end-of-line
+and keep-out markers on M4 at three places, all between y = 210.912 and 210.936, and one corner spacing
+on M5 at (278.808, 205.996). Markers that lie at one height in one pass and not in the other match the
+tiling seen on T13. Strips 3 and 4 of the second pass were still running, so the verdict is open.
