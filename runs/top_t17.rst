@@ -122,8 +122,17 @@ it read L10b's netlist, still in the lane's sign-off folder then, and its figure
 timing of the top (``make flat-timing-top``, T20 with L12 in every lane) passes in five modes at SS and FF:
 setup met (0 ps, latch borrowing), hold +38.2 ps at SS and +12.9 ps at FF.
 
-The routing check on T20 had not ended when this record was written. Its first pass (tiles of 17 um)
-found markers between the top's own nets only, none at a lane pin:
+The first run of the routing check on T20 was stopped before its verdict, with the first pass and half of
+the second done. Run again in a folder of its own (``--only routing -j 8``), it passed:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 13144 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   figures: wire_length_um=3.6348e+05
+
+Its first pass (tiles of 17 um, 1.6 hours) found the same four markers as the stopped run, between the
+top's own nets only, none at a lane pin:
 
 .. code-block:: text
 
@@ -133,9 +142,17 @@ found markers between the top's own nets only, none at a lane pin:
    strip 2  Lef58EolKeepOut  (337.9270, 207.7560) - (337.9270, 207.7740) on M2
    strips 3 and 4: none
 
-The corner-spacing marker lies at the height of T13's four, which that check's second pass dropped. The
-second pass (tiles of 21.3 um) found none of the first pass's markers in its strips 1 and 2, and 16 others:
-one corner spacing on M4 at (144.461, 210.936) in strip 1, and in strip 2 fourteen spacing, end-of-line
-and keep-out markers on M4 at three places, all between y = 210.912 and 210.936, and one corner spacing
-on M5 at (278.808, 205.996). Markers that lie at one height in one pass and not in the other match the
-tiling seen on T13. Strips 3 and 4 of the second pass were still running, so the verdict is open.
+The second pass (tiles of 21.3 um, 2.1 hours) found none of them, and 19 others: one corner spacing on M4
+at (144.461, 210.936) in strip 1; fourteen spacing, end-of-line and keep-out markers on M4 at three places
+and one corner spacing on M5 at (278.808, 205.996) in strip 2; none in strip 3; three keep-out markers on
+M4 at (541.865, 210.912) in strip 4. The M4 markers all lie between y = 210.912 and 210.936, on short M4
+jogs of 57 to 63 nm between a V3 and a V4 via in the spine channel (``clock_trunk_registers_0_10_out`` has
+one from x = 223.692 to 223.749). No marker was found by both passes, so the command left them all out as
+markers of its tiles' edges, and no third pass ran. The router's own last check on the same database
+found no violation, and the deck passes on the windows it draws.
+
+On the same day, after the correction of the command's notes on closing, the two tool rows were read again
+on T20 (``--only placement,macros``, own folder): 4,314 overlaps in placement and 133,585 in macros, as
+before, so both rows stay. The lane's timing views are written one corner a session from an SDC without
+driving cells (``flow/zdec_lane/abstract.tcl``); their clock-to-output arcs read 457 to 539 ps in the slow
+view, 315 to 371 ps in the typical and 234 to 279 ps in the fast, so the fast view carries no slow delays.
