@@ -1,5 +1,5 @@
 BUILD := build
-LANE_SIZE ?= 192.78
+LANE_SIZE ?= 184.68
 
 design_files = $(shell python3 -c "import json,sys; print(' '.join(json.load(open('$(1)'))['files']))")
 LANE_RTL := $(call design_files,designs/zdec_lane.json)

@@ -861,14 +861,16 @@ synthesis gave about 55,500 cells with 11,243 registers and 14,991 um2 in all, m
 placement gives about 62,000 instances. At the 53% utilization target over the L, 14,991 um2 needs an L of
 about 28,300 um2. An L whose notch is a third of its width and depth covers 8/9 of its bounding box, so the
 synthesized lane alone would fit a box of about 178 um. Placement adds scan flops, buffers and tap cells, and
-we set the box at 192.78 um square with a 64.26 um notch. The side is a multiple of 0.81 um, so that the
-notch corner lies on the site and row grid. Utilization over the L is 50.6% at placement.
+we first set the box at 192.78 um square with a 64.26 um notch, which gave 50.6% over the L at placement.
+The lane shrank in later RTL (51,455 cells at synthesis), and that box came to 48.3% (run L12). The box is
+now 184.68 um square with a 61.56 um notch, which gives 52.7% over the L at placement (run L13). The side
+is a multiple of 0.81 um, so that the notch corner lies on the site and row grid.
 
 The top with its lanes as black boxes synthesizes to 10,037 cells, against the planned 15,000. It is two
-rows of three lanes with 10 um plain channels between lanes, the upper row mirrored. Three boxes of 192.78
-um and two channels give 598.3 um, and two rows with the 10 um spine channel give 395.6 um, so with a
-margin of about 11 um on every side the die is about 620 x 417 um (0.26 mm2). Each of the three pockets is
-about 64 x 139 um. These top figures are estimates until the top is placed.
+rows of three lanes with 10 um plain channels between lanes, the upper row mirrored. Three boxes of 184.68
+um and two channels give 574.0 um, and two rows with the 10 um spine channel give 379.4 um, so with a
+margin of 10.944 um on every side the die is 595.928 x 401.248 um (0.24 mm2). Each of the three pockets is
+about 62 x 133 um.
 
 The requirements estimate the block at about 207,000 instances and 56 macros as placed. From the trial,
 six lanes of about 62,000 placed instances and the top come to about 382,000 instances and 42 macros. These

@@ -25,7 +25,7 @@ export GDS_ALLOW_EMPTY = fakeram.*
 # FLOORPLAN
 # The die is the L's bounding box; the footprint script cuts the rows out of the north-east notch. The side
 # is a multiple of 0.81 um, so that its third falls on both the site and the row grid.
-export LANE_SIZE ?= 192.78
+export LANE_SIZE ?= 184.68
 export DIE_AREA = 0 0 $(LANE_SIZE) $(LANE_SIZE)
 export CORE_AREA = 0.972 0.972 $(shell echo "$(LANE_SIZE) - 0.972" | bc) $(shell echo "$(LANE_SIZE) - 0.972" | bc)
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/zdec_lane/footprint.tcl
