@@ -923,14 +923,14 @@ Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
 Each lane has its own clock tree from its ``clk`` pin on the notch edge, with an insertion delay of about
-394 ps at SS and 216 ps at FF in the lane's timing views. Built by the tree builder across the die, the
+357 to 383 ps at SS and 197 to 205 ps at FF at its latest register, in the lane's timing views (L13). Built by the tree builder across the die, the
 top's tree came out up to 230 ps later at global route than it had estimated, because its wires must go
 round the lanes. Both clocks of the core family therefore run on trunks of their own, made of one buffer
 (BUFx12f) and placed from the floorplan:
 
 - ``clk`` climbs from its pin at the south centre up the channel to the spine on four buffers (the riser)
   and runs along the spine to each pocket on two branches. The lane branch has two buffers to the x of the
-  lanes' ``clk`` pins and then one buffer for each lane. The register branch has fourteen buffers to the
+  lanes' ``clk`` pins and then one buffer for each lane. The register branch has thirteen buffers to the
   pocket's centre, where the tree builder builds the pocket's tree below the tap.
 - ``axil_clk`` climbs beside the core clock's riser on four buffers and runs along the spine on eighteen
   buffers to the middle pocket, which holds the register block, and the tree builder builds below that tap.
@@ -940,7 +940,9 @@ The register branch stands in for the lane's insertion delay. Port budgets count
 arrival over all registers, and in flat timing that mean is set by the lanes' registers, so the top's
 registers must see the clock when the lanes' registers do. A trunk stage adds about 24 ps at SS and 13 ps
 at FF where the stages are spread over the spine. Fifteen stages put the top's registers 21 ps (SS) and
-6 ps (FF) after the mean over all registers, so fourteen are used.
+6 ps (FF) after the mean over all registers, and fourteen were used with the lane in its first box
+(L12). The lane in its present box has registers that see the clock up to about 30 ps sooner, and with
+fourteen stages the stream inputs missed hold by 0.8 ps at SS in flat timing, so thirteen are used.
 
 ``axil_clk`` is a generated clock of ``clk`` and its paths to and from ``clk`` are timed as synchronous,
 so its registers must meet the core clock's registers in the middle pocket. With the same number of
@@ -952,8 +954,8 @@ spread stages, and a gap remains (table below).
 The tree builder fills a leaf with at most 40 registers. With its default of 64, two leaves in the west
 pocket drove 63 and 64 registers with 41 fF and gave 62.3 ps of clock slew at TT, over the 60 ps limit.
 
-Mean clock arrival at the registers of the routed top, from sign-off timing with extracted parasitics
-(ps, midway between early and late):
+Mean clock arrival at the registers of the routed top T20 (fourteen stages, lane L12), from sign-off
+timing with extracted parasitics (ps, midway between early and late):
 
 .. list-table::
    :header-rows: 1

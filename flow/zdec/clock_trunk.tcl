@@ -107,9 +107,9 @@ set register_junction [trunk_chain axil_trunk_riser $register_net \
 # ten buffers the top's registers saw the clock 170 ps (SS, late against early) before the lanes'
 # registers, and flat timing missed on the stream ports, whose budgets count from the mean arrival over
 # every register, lanes included. A stage adds about 24 ps at SS and 13 ps at FF. Fifteen stages put the
-# top's registers 21 ps (SS) and 6 ps (FF) after that mean, and fourteen were kept. The lane sized for 53%
-# has a tree about 30 ps shorter at SS, so with fourteen stages the stream inputs missed hold by 0.8 ps at
-# SS in flat timing, and thirteen are kept.
+# top's registers 21 ps (SS) and 6 ps (FF) after that mean, and fourteen were kept. With the lane sized
+# for 53%, whose earliest registers see the clock about 30 ps sooner, fourteen stages left the stream
+# inputs 0.8 ps short of hold at SS in flat timing, so thirteen are kept.
 #
 # axil_clk takes the same branch to the middle pocket with four stages more. With the same count its
 # registers came 100 ps (SS) and 61 ps (FF) before the core clock's in that pocket, because the core
