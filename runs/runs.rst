@@ -320,6 +320,36 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
      - 1 at the end of global route
      - 0 router violations; deck passes (530 windows)
      - cell area 2,218 um2
+   * - L13
+     - bdd471b
+     - lane
+     - GDS; SIGNOFF PASS, 28 passed
+     - +49.6 (SS)
+     - 0
+     - +16.0 (FF)
+     - 0
+     - 0 router violations
+     - die 34,107 um2, 52.7% of the L
+   * - T21
+     - bdd471b
+     - top, six lanes
+     - GDS; sign-off stopped in its routing check; flat timing missed hold at SS
+     - 0 (latch borrowing)
+     - 0
+     - -0.8 (flat timing, SS)
+     - 1 at the end of global route
+     - 0 router violations
+     - die 239,113 um2
+   * - T22
+     - 259dbb4
+     - top, six lanes
+     - GDS; sign-off in parts: 23 passed, DRC and LVS pass; routing check not ended
+     - 0 (latch borrowing)
+     - 0
+     - +7.4 (FF)
+     - 1 at the end of global route
+     - 0 router violations; deck passes (492 windows)
+     - die 239,113 um2, cell area 2,234 um2
 
 L3 and L4 carry the same RTL: L3 is the routed and signed-off run of it. T2 is timed at SS with ideal
 clocks and placement parasitics.
@@ -327,5 +357,5 @@ clocks and placement parasitics.
 Records: ``trial_netlist.rst`` (L1, L2, T1 and the choice of ``LANES``), ``lane_signoff.rst`` (L3),
 ``top_placement.rst`` (T2, T3), ``top_route.rst`` (L5, T5, T6), ``top_closure.rst`` (L6, T8 and its trial
 folders), ``top_t9.rst`` (L7, T9), ``top_t10.rst`` (L8, T10 to T12), ``top_t13.rst`` (L9 to L11, T13 to T16),
-``top_t17.rst`` (T17 to T20, L12), ``scan_wire.rst`` (the lane's
+``top_t17.rst`` (T17 to T20, L12), ``top_t21.rst`` (L13, T21, T22), ``scan_wire.rst`` (the lane's
 scan-only wire, three trial attempts).
