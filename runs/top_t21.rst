@@ -159,8 +159,16 @@ first pass took 1.6 hours and found 31 markers, all in the spine channel between
    strip 4  4 on M3 at (511.884, 202.019), 1 on M2 at (507.883, 198.810)
 
 T20's first pass found 4, and none of them came back in its second pass. The command keeps only the
-markers that both passes find, so the verdict waits for the second pass (tiles of 21.3 um), which was
-running. If markers remain, the next step is an ECO on the routed database that reroutes the nets named.
+markers that both passes find, so the verdict waits for the second pass (tiles of 21.3 um). Its first three
+strips took 1.5 hours and found 6 markers, none at a first-pass site:
+
+.. code-block:: text
+
+   strip 1  none
+   strip 2  5 on M5 at (317.376, 207.155)
+   strip 3  1 corner spacing on M5 at (381.288, 203.987)
+
+Its last strip was running when this record was written. If markers remain, the next step is an ECO on the routed database that reroutes the nets named.
 The router's own last check found no violation on T22.
 
 What was not run on T22: the routing check's verdict, and a sign-off run in one piece (the one that was
