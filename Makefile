@@ -84,7 +84,7 @@ ci:
 # Both levels from the committed files to GDS, the sign-off command on each, and then the project's own
 # checks on the final databases. Every step runs even when an earlier one fails, so that one run shows all
 # that is open; the target fails if any of them did.
-OWN_SIGNOFF_CHECKS = check-floorplan lane-checks top-check top-final-check top-bumps-check vt-share vt-share-broken \
+OWN_SIGNOFF_CHECKS = check-floorplan lane-checks top-check top-final-check check-floorplan-top top-bumps-check vt-share vt-share-broken \
   scan-shift-lane scan-shift-lane-broken scan-shift-top scan-shift-top-broken scan-join-paths scan-join-paths-broken \
   bist-sim-top bist-sim-top-broken \
   reset-x-lane reset-x-top reset-x-lane-broken reset-x-top-broken scan-wire-lane scan-wire-lane-broken \

@@ -21,7 +21,9 @@ TARGETS = {
     },
     "zdec": {
         "own_chains": 4,
-        "joined_chains": 32,
+        # Each upper lane's chain k is joined to the facing lower lane's chain k, so a pair of lanes gives
+        # eight joined chains; the count is set from the LANES parameter (--lanes).
+        "joined_chains": None,
         "output_lockup": False,
         "channel_um": 10.0,
     },
@@ -392,7 +394,7 @@ def check_top_floorplan(block, target):
     dbu = block.getDefUnits()
     die = block.getDieArea()
     lanes = [inst for inst in block.getInsts() if inst.getMaster().getName() == "zdec_lane"]
-    report("lanes placed", bool(lanes), f"{len(lanes)}")
+    report("lanes placed", len(lanes) == target["lanes"], f"{len(lanes)} (LANES {target['lanes']})")
     bad = [f"{inst.getName()} {inst.getOrient()}" for inst in lanes if str(inst.getOrient()) not in LANE_ORIENTS]
     report("lane orientation", not bad, ", ".join(bad) or "R0 and MX only")
 
@@ -412,6 +414,8 @@ def check_top_floorplan(block, target):
     report("channels between lanes", widest <= target["channel_um"], f"widest {widest:.2f} um (at most {target['channel_um']:.0f} um)")
 
     # TOP CELLS OFF THE LANES' L
+    # A top cell may lie in a lane's notch and reach past the lane's outline into a channel; only the part
+    # of it inside the outline must lie in the notch.
     intruders = []
     for lane in lanes:
         box = lane.getBBox()
@@ -420,7 +424,9 @@ def check_top_floorplan(block, target):
             if inst.getMaster().isBlock() or not overlaps(inst.getBBox(), box.xMin(), box.yMin(), box.xMax(), box.yMax()):
                 continue
             cell = inst.getBBox()
-            if not (cell.xMin() >= notch[0] and cell.yMin() >= notch[1] and cell.xMax() <= notch[2] and cell.yMax() <= notch[3]):
+            inside = (max(cell.xMin(), box.xMin()), max(cell.yMin(), box.yMin()),
+                      min(cell.xMax(), box.xMax()), min(cell.yMax(), box.yMax()))
+            if not (inside[0] >= notch[0] and inside[1] >= notch[1] and inside[2] <= notch[2] and inside[3] <= notch[3]):
                 intruders.append(inst.getName())
     report("top cells off the lanes' L", not intruders, f"{len(intruders)}" + (f", such as {intruders[0]}" if intruders else ""))
 
@@ -452,6 +458,7 @@ def main():
     parser.add_argument("--config", required=True, help="the level's flow settings (config.mk)")
     parser.add_argument("--limits", required=True, help="the level's sign-off limits (limits.toml)")
     parser.add_argument("--lef", action="append", default=[], help="further LEF, such as a hardened lane")
+    parser.add_argument("--lanes", type=int, help="the top's LANES parameter; the top level needs it")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
@@ -472,7 +479,13 @@ def main():
     if level not in TARGETS:
         report("level", False, f"{level} has no targets here")
         return 1
-    target = TARGETS[level]
+    target = dict(TARGETS[level])
+    if level == "zdec":
+        if arguments.lanes is None:
+            report("LANES", False, "not given (--lanes)")
+            return 1
+        target["lanes"] = arguments.lanes
+        target["joined_chains"] = 8 * (arguments.lanes // 2)
     print(f"INFO level {level}, {len(block.getInsts())} instances")
 
     macros = [inst for inst in block.getInsts() if inst.getMaster().getName().startswith("fakeram")]

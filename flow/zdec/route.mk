@@ -3,7 +3,7 @@
 TOP_ROUTED = $(TOP_WORK)/route
 TOP_FINAL = $(TOP_WORK)/final
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-grt-image top-grt-check top-final-check
+.PHONY: top-cts top-grt top-route top-final top-gds top-grt-image top-grt-check top-final-check check-floorplan-top
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
@@ -25,6 +25,17 @@ top-grt-check: $(TOP_ROUTED)/global_route.def
 top-final-check: $(TOP_FINAL)/zdec.def
 	python3 scripts/check_top_placement.py --def $< --lane-lef $(LANE_VIEWS)/zdec_lane.lef \
 	  --notch $(LANE_VIEWS)/zdec_lane.notch $(TOP_CELL_LEFS:%=--cell-lef %)
+
+# FLOORPLAN AND SCAN TARGETS ON THE FINAL LAYOUT
+# The floorplan script's top-level mode: lanes, orientation, channels, cells off the L, pin sides, layers
+# and chains. It must also reject the layout with one lane stage register moved into lane 0's L.
+TOP_LANES = $(shell sed -n 's/^ *parameter int LANES = \([0-9]*\).*/\1/p' rtl/top/zdec.sv)
+TOP_FLOORPLAN_CHECK = openroad -python -exit scripts/check_floorplan.py --lef $(LANE_VIEWS)/zdec_lane.lef \
+  --config flow/zdec/config.mk --limits signoff/zdec.limits.toml --lanes $(TOP_LANES)
+check-floorplan-top: $(TOP_FINAL)/zdec.def
+	$(TOP_FLOORPLAN_CHECK) --def $<
+	python3 tests/cases/check_top_placement/make_bad_layout.py $< $(TOP_FINAL)/bad_layout.def
+	if $(TOP_FLOORPLAN_CHECK) --def $(TOP_FINAL)/bad_layout.def; then echo "check_floorplan passed a bad layout"; exit 1; fi
 
 # PICTURE
 # Supply wires are left out of the picture's copy of the DEF, so that the cells show.
