@@ -139,8 +139,20 @@ The floorplan script was also run by hand on the final top (T22, and T20 for com
 make target has. Channels read at most 9.96 um. It reports two misses on both databases: 24 joined lane
 chains against its target of 32, which counts eight lanes, and 879 fill cells (878 on T20) that it counts
 off the lanes' L, such as ``FILLER_677_3598`` at the notch's east edge. ``scripts/check_top_placement.py``
-passes on the same DEF. The script's top-level mode is not maintained for six lanes and fill, and this is
-listed as open.
+passes on the same DEF. The script's top-level mode was not maintained for six lanes and fill, and this was
+listed as open. Commit 0f78a40 corrected the script (joined chains counted from ``LANES``, each cell
+clipped to the lane outline before the notch test) and added ``make check-floorplan-top``; on T22 it then
+reports all targets met, and one miss on the layout with a lane stage register moved into lane 0's L:
+
+.. code-block:: text
+
+   PASS channels between lanes: widest 9.96 um (at most 10 um)
+   PASS top cells off the lanes' L: 0
+   PASS lane chains joined: 24 (target 24)
+   PASS scan flops on a chain: 2604 of 2604
+   all targets met
+   ...
+   FAIL top cells off the lanes' L: 1, such as g_lane\[0\].g_present.u_lane_stage.bist_done_out$_DFF_P_
 
 .. code-block:: text
 
