@@ -59,7 +59,8 @@
    "+test=reset_start +verilator+rand+reset+2 +verilator+seed+7",
    "+test=bist",
    "+test=ring_reserve",
-   "+test=rle_section"
+   "+test=rle_section",
+   "+test=flush_queue"
   ]
  },
  "spec": "doc/spec.rst",

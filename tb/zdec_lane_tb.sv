@@ -661,6 +661,16 @@ module zdec_lane_tb;
         wait_drained("rle_section");
       end
 
+      // Literal flush reaching a partial word while the write queue still holds a whole one
+      // Frame 0's copy reads the literal ring 131 cycles into frame 1's Huffman decode, which puts the last
+      // whole words of streams 1 and 2 on consecutive cycles, and again in the three cycles after the last
+      // one, so the flush finds stream 3's partial word in merge entry 0 with a word still queued. These
+      // cycles hold only from reset, with no input gaps and no back-pressure, so the case runs alone.
+      "flush_queue": begin
+        send_case("flush_queue");
+        wait_drained("flush_queue");
+      end
+
       default: report_error({"unknown test ", test});
     endcase
 

@@ -450,6 +450,42 @@ def case_rle_section():
                 RLE_WAIT_RUN, RLE_SECTION_PADS, len(frame.finish())))]
 
 
+FLUSH_LITERALS = 319                      # four streams of 80, 80, 80 and 79 literals
+FLUSH_QUIET = ((174, 200), (90, 200))     # 3-byte matches and long match before each burst
+
+
+def quiet_copy_frame(quiet):
+    """A page of 49 raw literals whose copy reads the literal ring in two short bursts after its first four
+    words. Before each burst, a run of 3-byte matches and one long match at offset 1 keep the copy off the
+    ring; quiet gives the run's count and the long match's length for each."""
+    sequences = [(1, 3, 1)]
+    position = 4
+    for (count, long_match), literals, offset in zip(quiet, (16, 32), (5, 7)):
+        sequences += [(0, 3, 2)] * count + [(0, long_match, 1), (literals, 3, offset)]
+        position += 3 * count + long_match + literals + 3
+    sequences.append((0, PAGE_BYTES - position, 1))
+    data = bytes(random.Random(8960).randrange(256) for _ in range(49))
+    frame = encoder.FrameEncoder()
+    frame.compressed_block(data, sequences, literal_mode="raw", last=True)
+    return frame
+
+
+def case_flush_queue():
+    # The counts and lengths in FLUSH_QUIET set the cycles of frame 0's ring reads from reset, with no
+    # input gaps and no back-pressure; the bench's flush_queue run says what they must meet.
+    rng = random.Random(8963)
+    alphabet = rng.sample(range(256), 80)
+    data = literal_bytes(rng, FLUSH_LITERALS, alphabet, 0.5)
+    sequences = plan_sequences(rng, 20, FLUSH_LITERALS, PAGE_BYTES - FLUSH_LITERALS)
+    frame = encoder.FrameEncoder()
+    frame.compressed_block(data, sequences, last=True, weights_log=5)
+    (first, _), (second, _) = FLUSH_QUIET
+    return [finished(quiet_copy_frame(FLUSH_QUIET), "49 raw literals, the copy takes 16 after %d matches and 32 after "
+                     "%d more" % (first + 2, second + 2)),
+            finished(frame, "%d literals in four Huffman streams, the first three ending on ring words"
+                     % FLUSH_LITERALS)]
+
+
 # MALFORMED CASES
 def sentence_page(seed):
     rng = random.Random(seed)
@@ -724,6 +760,7 @@ CASES = [
     ("rare", case_rare),
     ("rle_wait", case_rle_wait),
     ("rle_section", case_rle_section),
+    ("flush_queue", case_flush_queue),
     ("workload", lambda: reference_frames(16)),
     ("workload_litheavy", lambda: literal_heavy_frames(16)),
 ]
