@@ -330,6 +330,16 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
      - 0
      - 0 router violations
      - die 34,107 um2, 52.7% of the L
+   * - L13
+     - 7970804
+     - lane
+     - L13's layout, bench with the flush_queue run; SIGNOFF PASS, 28 passed
+     - +49.6 (SS)
+     - 0
+     - +16.0 (FF)
+     - 0
+     - 0 router violations
+     - die 34,107 um2, 52.7% of the L
    * - T21
      - bdd471b
      - top, six lanes

@@ -188,3 +188,28 @@ started ran out of memory, above). The lane's rows in ``signoff.csv`` come from 
 (same verdict and figures as its first), and the top's from the parts run above. The top's wire length row
 in ``signoff.csv`` predates T20, because the routing check, which measures it, runs in its own folder
 without ``--record``.
+
+The lane bench's twelfth run (L13 at 7970804)
+---------------------------------------------
+
+The lane's mutant check left the literal writer's flush push alive (``queue_count == 2'd0`` stuck at 1 in
+``lane_huf_writer``). A trace of the unmutated lane through all eleven runs showed that no flush started
+with a word still in the write queue, and at most one merge entry was valid at any flush. The new
+generated case ``flush_queue`` sets the cycles of frame 0's ring reads so that frame 1's four-stream
+section ends with two whole words on consecutive cycles while stream 3's partial word sits in merge entry
+0. The flush then starts with one word queued, and the mutant pushes the entry every cycle without moving
+on. The case holds its cycles only from reset with no input gaps, so it is a run of its own. It will most
+likely stop reaching that state if the stream decoder, the sequence unit or the copy unit changes timing,
+and it would still pass, so the mutant check must be read again after such a change.
+
+The full lane sign-off at 7970804, on L13's layout, gives the same verdict and figures except the bench's:
+
+.. code-block:: text
+
+   PASS  bench        15 of 15 items passed, 712 s
+   PASS  mutants      2 of 2 items passed, 1482 s
+   SIGNOFF PASS zdec_lane: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Coverage reads 97.4% of lines and 96.0% of branches (97.2% and 95.9% before), and mutants 27 of 30 and 19
+of 20 (90% and 95%). The survivors left are ``frame_bad`` stuck at 0 and the empty slice test in the copy
+unit, ``tail_needed`` and the parse state constant, as discussed in ``top_t13.rst``.
