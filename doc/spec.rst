@@ -1093,6 +1093,12 @@ three resets at their minimum length.
    * - ``ring_reserve``
      - a frame whose copy waits through a run of matches, then a four-stream frame whose streams wrap onto
        literals the first has not read, so the literal ring's reservation must hold the second back
+   * - ``rle_section``
+     - a compressed block whose 520 RLE literals are written while the frame ring fills past the block's
+       sequence section
+   * - ``flush_queue``
+     - from reset, a four-stream literal section that ends with a whole word still queued for the literal
+       ring while the flush reaches the last stream's partial word
 
 .. list-table::
    :header-rows: 1
