@@ -353,7 +353,7 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
    * - T22
      - 259dbb4
      - top, six lanes
-     - GDS; sign-off in parts: 23 passed, DRC and LVS pass; routing check not ended
+     - GDS; sign-off in parts: 23 passed, routing, DRC and LVS pass
      - 0 (latch borrowing)
      - 0
      - +7.4 (FF)

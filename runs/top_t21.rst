@@ -160,8 +160,10 @@ reports all targets met, and one miss on the layout with a lane stage register m
            note: the deck ran on 492 of the die's 2460 windows; --seed draws others
    PASS  lvs          7 of 7 items passed, 764 s
 
-The routing check (``--only routing -j 8``, own folder) had not ended when this record was written. Its
-first pass took 1.6 hours and found 31 markers, all in the spine channel between y = 198.0 and 206.0:
+The routing check (``--only routing -j 8``, own folder) was first stopped in the last strip of its second
+pass. It was run again from the start on the same database and gave the same markers in every strip that
+both runs finished. Its first pass (tiles of 17 um, 1.6 hours) found 31 markers, all in the spine channel
+between y = 198.0 and 206.0:
 
 .. code-block:: text
 
@@ -171,20 +173,29 @@ first pass took 1.6 hours and found 31 markers, all in the spine channel between
    strip 4  4 on M3 at (511.884, 202.019), 1 on M2 at (507.883, 198.810)
 
 T20's first pass found 4, and none of them came back in its second pass. The command keeps only the
-markers that both passes find, so the verdict waits for the second pass (tiles of 21.3 um). Its first three
-strips took 1.5 hours and found 6 markers, none at a first-pass site:
+markers that both passes find. The second pass (tiles of 21.3 um, 2.0 hours) found 23 markers, none at a
+first-pass site:
 
 .. code-block:: text
 
    strip 1  none
    strip 2  5 on M5 at (317.376, 207.155)
    strip 3  1 corner spacing on M5 at (381.288, 203.987)
+   strip 4  17 on M4 at (531.491, 210.912), (533.261, 210.912) and (580.739, 214.944)
 
-Its last strip was running when this record was written. If markers remain, the next step is an ECO on the routed database that reroutes the nets named.
-The router's own last check found no violation on T22.
+So no marker stands, and the check passes:
 
-What was not run on T22: the routing check's verdict, and a sign-off run in one piece (the one that was
-started ran out of memory, above). The lane's rows in ``signoff.csv`` come from L13's second full run
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 12768 s
+           note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+   figures: wire_length_um=3.5405e+05
+
+The trace finds no open among 16,691 signal nets, no short, no wire outside the die and no net above M7.
+The routed top has 354.0 mm of signal wire (M2 35.6, M3 38.5, M4 75.3, M5 53.1, M6 84.6, M7 67.0 mm)
+and 192,099 vias. The router's own last check found no violation.
+
+What was not run on T22: a sign-off run in one piece (the one that was started ran out of memory, above). The lane's rows in ``signoff.csv`` come from L13's second full run
 (same verdict and figures as its first), and the top's from the parts run above. The top's wire length row
 in ``signoff.csv`` predates T20, because the routing check, which measures it, runs in its own folder
 without ``--record``.
