@@ -96,7 +96,7 @@ signoff:
 	$(MAKE) lane-gds lane-views || status=1; \
 	signoff run signoff/zdec_lane.toml --out $(BUILD)/signoff/zdec_lane > $(BUILD)/signoff/zdec_lane.log 2>&1 || status=1; \
 	tail -n 1 $(BUILD)/signoff/zdec_lane.log; \
-	$(MAKE) top-gds || status=1; \
+	$(MAKE) top-gds top-views || status=1; \
 	signoff run signoff/zdec.toml --out $(BUILD)/signoff/zdec > $(BUILD)/signoff/zdec.log 2>&1 || status=1; \
 	tail -n 1 $(BUILD)/signoff/zdec.log; \
 	for check in $(OWN_SIGNOFF_CHECKS); do \

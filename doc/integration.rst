@@ -11,8 +11,9 @@ The hardened lane is built by ``make lane-gds`` and ``make lane-views``; its vie
 ``build/zdec_lane/views`` (LEF abstract, and Liberty for the slow, typical and fast corners, each written in
 a session of its own from an SDC without driving cells and with the routed tree propagated, so that the
 Liberty carries the lane's insertion delay) and ``build/zdec_lane/final`` (DEF and GDS). The top is built by
-``make top-gds`` into ``build/zdec/final``. The Makefile rebuilds every view from the committed files. No
-view is committed.
+``make top-gds`` into ``build/zdec/final``, and its LEF abstract and Liberty by ``make top-views`` into
+``build/zdec/views``, under the same rules as the lane's. The Makefile rebuilds every view from the
+committed files. No view is committed.
 
 The lane's LEF blocks the whole L on M1 and M2 and keeps the lane's own shapes on M3 to M6 as
 obstructions, so that a parent may route on the tracks that the lane leaves free there. The abstract writer
@@ -44,13 +45,45 @@ LANE_ABSTRACT_ARGS=`` writes the abstract that blocks the whole L on M1 to M6 in
      - ``build/zdec/orfs/results/asap7/zdec/base/6_final.spef``, and by corner from sign-off
    * - LEF, Liberty
      - ``build/zdec_lane/views/``
-     - not written: the top is the block that integration receives
+     - ``build/zdec/views/``
    * - DEF, GDS
      - ``build/zdec_lane/final/``
      - ``build/zdec/final/``, the lanes' GDS merged in
    * - SDC
      - ``constraints/zdec_lane/*.sdc``
      - ``constraints/zdec/*.sdc``
+
+The top's abstract blocks M1 to M9 over the whole die apart from its pins. Its supply pins are the pieces
+of the M9 straps under each bump's 16 um pad (144 for VDD and 144 for VSS with six lanes), where the
+chip's bumps land. The top's Liberty is written in the functional mode with the routed clock trees
+propagated, so its clock tree path arcs give the top's insertion delay. On the views of T22 (layout of
+commit 259dbb4) they read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS, ps
+     - TT, ps
+     - FF, ps
+   * - ``clk``
+     - 552 to 696
+     - 400 to 514
+     - 314 to 409
+   * - ``axil_clk``
+     - 552 to 585
+     - 399 to 424
+     - 312 to 332
+   * - ``tck``
+     - 204 to 228
+     - 152 to 174
+     - 120 to 142
+
+The port budgets of the specification count from the mean clock arrival at the top's registers, so the
+chip's clock must reach the ports' launching and capturing registers balanced to these delays. The
+Liberty times ``rst_n`` and ``axil_rst_n`` to one core cycle, which is tighter than the three cycles that the
+SDC allows, because a timing model cannot keep an exception with ``-to``. The test modes are timed on the
+netlist and SPEF, not on these views.
 
 Clocks and resets
 -----------------

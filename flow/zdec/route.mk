@@ -2,13 +2,15 @@
 # Each stage keeps its database and starts from the one before it.
 TOP_ROUTED = $(TOP_WORK)/route
 TOP_FINAL = $(TOP_WORK)/final
+TOP_VIEWS = $(TOP_WORK)/views
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-grt-image top-grt-check top-final-check check-floorplan-top
+.PHONY: top-cts top-grt top-route top-final top-gds top-views top-grt-image top-grt-check top-final-check check-floorplan-top
 top-cts: $(TOP_RESULTS)/4_cts.odb
 top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_FINAL)/zdec.def
 top-gds: $(TOP_FINAL)/zdec.gds
+top-views: $(TOP_VIEWS)/zdec.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/zdec_$(corner).lib)
 top-grt-image: $(TOP_ROUTED)/global_route.png
 
 # FAST BAR VIEW
