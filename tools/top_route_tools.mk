@@ -50,3 +50,16 @@ $(TOP_FINAL)/zdec.def: $(TOP_RESULTS)/5_route.odb flow/zdec/route_final.tcl flow
 $(TOP_FINAL)/zdec.gds: $(TOP_FINAL)/zdec.def $(LANE_FINAL)/zdec_lane.gds
 	$(TOP_ORFS) LANE_GDS=$(abspath $(LANE_FINAL))/zdec_lane.gds do-gds
 	cp $(TOP_RESULTS)/6_final.gds $@
+
+# TOP VIEWS
+# One laypnr session for the abstract and one for each corner's timing view, from the routed top.
+TOP_VIEW_RUN = TOP_ODB=$(TOP_RESULTS)/6_final.odb TOP_VIEW_DIR=$(TOP_VIEWS) KIT_LIB=$(KIT_LIB) \
+  LANE_VIEWS=$(LANE_VIEWS) TOP_SDC=constraints/zdec/func.sdc TOP_SPEF=$(TOP_RESULTS)/6_final.spef
+
+$(TOP_VIEWS)/zdec.lef: $(TOP_FINAL)/zdec.def flow/zdec/views.tcl
+	mkdir -p $(@D)
+	$(TOP_VIEW_RUN) TOP_VIEW=lef $(PNR) -exit flow/zdec/views.tcl > $(@D)/lef.log 2>&1 || { tail -20 $(@D)/lef.log; exit 1; }
+
+$(TOP_VIEWS)/zdec_%.lib: $(TOP_FINAL)/zdec.def flow/zdec/views.tcl constraints/zdec/zdec.sdc $(LANE_VIEWS)/zdec_lane_%.lib $(KIT_LIB)/.done
+	mkdir -p $(@D)
+	$(TOP_VIEW_RUN) TOP_VIEW=$* $(PNR) -threads 4 -exit flow/zdec/views.tcl > $(@D)/$*.log 2>&1 || { tail -20 $(@D)/$*.log; exit 1; }
