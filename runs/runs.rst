@@ -360,6 +360,17 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
      - 1 at the end of global route
      - 0 router violations; deck passes (492 windows)
      - die 239,113 um2, cell area 2,234 um2
+   * - T22
+     - 120c0ab
+     - top, six lanes
+     - T22's layout; sign-off in one piece: SIGNOFF OPEN, 26 passed, open placement, macros and goals
+       (pending rows); DRC alone with seeds 2 to 4 passes
+     - 0 (latch borrowing)
+     - 0
+     - +7.4 (FF)
+     - 1 at the end of global route
+     - 0 router violations; deck passes (492 windows in each of four draws)
+     - die 239,113 um2, cell area 2,234 um2
 
 L3 and L4 carry the same RTL: L3 is the routed and signed-off run of it. T2 is timed at SS with ideal
 clocks and placement parasitics.

@@ -14,7 +14,7 @@ zdec,power_mw,282.705
 zdec,setup_slack_ns,0
 zdec,synth_cells,10644
 zdec,timed_endpoints,31091
-zdec,wire_length_um,356059
+zdec,wire_length_um,354045
 zdec_lane,bench_page_cycles,3109
 zdec_lane,cell_area_um2,8441.46
 zdec_lane,core_area_um2,33353

@@ -195,10 +195,34 @@ The trace finds no open among 16,691 signal nets, no short, no wire outside the 
 The routed top has 354.0 mm of signal wire (M2 35.6, M3 38.5, M4 75.3, M5 53.1, M6 84.6, M7 67.0 mm)
 and 192,099 vias. The router's own last check found no violation.
 
-What was not run on T22: a sign-off run in one piece (the one that was started ran out of memory, above). The lane's rows in ``signoff.csv`` come from L13's second full run
-(same verdict and figures as its first), and the top's from the parts run above. The top's wire length row
-in ``signoff.csv`` predates T20, because the routing check, which measures it, runs in its own folder
-without ``--record``.
+T22 in one piece (2026-12-25)
+-----------------------------
+
+The sign-off command was run on T22 in one piece at 120c0ab (same layout and netlists as 259dbb4), with
+``-j 12 --record`` and nothing else beside it for its first hour. It took 3.7 hours, nearly all of it in the
+routing check, and the process grew to 39.9 GB of the machine's 47 GB in its first 15 minutes, while the
+mutant, DRC, LVS and routing checks ran together. It gives the verdict of the parts:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 903 s
+   PASS  mutants      2 of 2 items passed, 1486 s
+   PASS  drc          3 of 3 items passed, 2686 s
+           note: the deck ran on 492 of the die's 2460 windows; --seed draws others
+   PASS  routing      6 of 6 items passed, 13345 s
+   OPEN  goals        0 of 1 items passed, 0 s
+   figures: bench_out_bytes_per_kcycle=7728 ... wire_length_um=3.5405e+05 power_mw=282.7 period_ns=1.25 setup_slack_ns=0 hold_slack_ns=0.007447 ...
+   SIGNOFF OPEN zdec (not signed off): 26 passed; open: placement, macros, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Placement (4,382 overlaps) and macros (123,794) read as before, and the routing check's marker reports of
+both passes are identical, strip by strip, to those of the parts run. ``runs/signoff.csv`` now holds the
+top's figures from this run, the wire length included (354,045 um; the row before came from a run older
+than T20). The lane's rows come from L13's second full run (same verdict and figures as its first).
+
+The DRC deck judges a sample of windows. Runs of the DRC check alone with other draws (``--only drc
+--seed N``, each in its own folder) passed on T22 with seeds 2, 3 and 4 (492 windows each, 2,897 s, 2,982 s
+and 2,979 s at ``-j 8``) and on L13 with seeds 2 and 3 (73 of 361 windows each). The draws overlap, so
+together they cover fewer than their sum of windows; the union was not counted.
 
 The lane bench's twelfth run (L13 at 7970804)
 ---------------------------------------------
