@@ -15,6 +15,9 @@ module lane_huffman
   input  logic         rd_valid,
   input  logic [127:0] rd_data,
   input  pos_t         avail_pos,
+  input  logic         end_valid,
+  input  pos_t         end_pos,
+  output logic         open_busy,
   output logic         hold_valid,
   output pos_t         hold_pos,
 
@@ -122,6 +125,20 @@ module lane_huffman
   assign source_gap = avail_pos - source_end;
   // Huffman streams are read backwards, so the whole section must be in the ring before they start.
   assign source_ok = (job.kind == LIT_RLE) || (job.kind == LIT_RAW) || (source_gap <= 13'd4096);
+
+  // OPEN-ENDED RAW BLOCK
+  // A raw last block issued before its frame's end is judged against that end, which parse keeps at the
+  // head of the ring's end queue until open_busy falls. The frame is in error when it ends inside the block
+  // or goes on after it. Before the end is known, a written word past the block's last word shows the
+  // latter. The ring holds at most 4,096 bytes past the copy, so neither test can alias.
+  pos_t        end_rel;
+  pos_t        avail_past;
+  logic        open_bad;
+
+  assign end_rel = end_pos - job.src_pos;
+  assign avail_past = avail_pos - source_end;
+  assign open_bad = job.open_end && (end_valid ? (end_rel != job.regen)
+                                               : (!avail_past[12] && (avail_past[11:4] != 8'd0)));
 
   // The space and source checks are registered, because the tail and the available position come from
   // other units and the result starts every engine. Both only improve while a job waits, so the check
@@ -258,7 +275,10 @@ module lane_huffman
           end
 
         T_RAW:
-          if (byte_valid && writer_ready) begin
+          if (open_bad) begin
+            failed <= 1'b1;
+            state <= T_QUIET;
+          end else if (byte_valid && writer_ready) begin
             count_left <= count_left - 13'd1;
             if (count_left == 13'd1)
               state <= T_FLUSH;
@@ -333,8 +353,12 @@ module lane_huffman
           state <= T_FLUSH_WAIT;
 
         T_FLUSH_WAIT:
-          if (writer_idle && !byte_busy && !streams_busy)
+          if (open_bad) begin
+            failed <= 1'b1;
+            state <= T_QUIET;
+          end else if (writer_idle && !byte_busy && !streams_busy && (!job.open_end || end_valid)) begin
             state <= T_OUT;
+          end
 
         T_QUIET:
           if (writer_idle && !byte_busy && !streams_busy)
@@ -378,6 +402,7 @@ module lane_huffman
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       seq_job_valid <= 1'b0;
+      open_busy <= 1'b0;
       job_hold <= 1'b0;
       out_hold <= 1'b0;
       hold_valid <= 1'b0;
@@ -386,6 +411,10 @@ module lane_huffman
         seq_job_valid <= 1'b1;
       else if (out_take)
         seq_job_valid <= 1'b0;
+      if (accept)
+        open_busy <= lit_job.open_end;
+      else if (out_load)
+        open_busy <= 1'b0;
       job_hold <= job_hold_next;
       out_hold <= out_hold_next;
       hold_valid <= job_hold_next || out_hold_next;

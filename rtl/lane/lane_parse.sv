@@ -21,6 +21,7 @@ module lane_parse
   output logic         lit_job_valid,
   output lit_job_t     lit_job,
   input  logic         lit_job_ready,
+  input  logic         open_busy,
 
   output logic         active
 );
@@ -73,6 +74,7 @@ module lane_parse
   logic [12:0]  block_len, block_len_n;  // bytes of the block after its header
   logic [12:0]  lit_sum, lit_sum_n;
   logic         first_pending, first_pending_n;
+  logic         open_pending, open_pending_n;  // an open-ended raw block is not yet judged by the Huffman unit
   lit_job_t     build, build_n;
   logic         job_valid, job_valid_n;
   lit_job_t     job, job_n;
@@ -301,6 +303,7 @@ module lane_parse
     block_len_n = block_len;
     lit_sum_n = lit_sum;
     first_pending_n = first_pending;
+    open_pending_n = open_pending;
     build_n = build;
     job_valid_n = job_valid;
     job_n = job;
@@ -403,7 +406,9 @@ module lane_parse
             block_len_n = header_size[12:0];
             lit_sum_n = raw_sum[12:0];
             // A raw block too large for the ring is passed on before its end is seen, since the
-            // Huffman unit frees the ring as it copies. Only a last block may be that large.
+            // Huffman unit frees the ring as it copies. Only a last block may be that large, and the
+            // Huffman unit checks it against the frame's end, which stays in the ring until it has.
+            build_n.open_end = header_size > 21'(RING_BLOCK);
             if (header_size > 21'(PAGE_BYTES) || raw_sum > 22'(PAGE_BYTES))
               state_n = S_ERROR;
             else if (header_size > 21'(RING_BLOCK))
@@ -547,6 +552,7 @@ module lane_parse
           job_n.first_block = first_pending;
           job_n.last_block = block_last;
           first_pending_n = 1'b0;
+          open_pending_n = build.open_end;
           pos_n = block_end;
           mark_n = block_end;
           pos_rel_n = '0;
@@ -572,16 +578,20 @@ module lane_parse
       end
 
       // FRAME END
-      // Nothing of the frame is needed while it is dropped, so the hold follows the written bytes.
+      // Nothing of the frame is needed while it is dropped, so the hold follows the written bytes. Once the
+      // end is seen the hold stops, because the next frame's bytes follow it.
       S_DROP: begin
         if (end_seen) begin
-          end_q_n = end_seen_pos;
-          state_n = S_POP;
+          if (!(open_pending && (job_valid || open_busy))) begin
+            end_q_n = end_seen_pos;
+            state_n = S_POP;
+          end
         end else if (!avail_behind)
           mark_n = avail_q;
       end
 
       S_POP: begin
+        open_pending_n = 1'b0;
         pos_n = next_frame;
         mark_n = next_frame;
         pos_rel_n = '0;
@@ -609,6 +619,7 @@ module lane_parse
       job_valid <= 1'b0;
       hold_pos <= '0;
       first_pending <= 1'b1;
+      open_pending <= 1'b0;
       lit_sum <= '0;
     end else begin
       state <= state_n;
@@ -621,6 +632,7 @@ module lane_parse
       job_valid <= job_valid_n;
       hold_pos <= job_valid_n ? job_n.src_pos : mark_n;
       first_pending <= first_pending_n;
+      open_pending <= open_pending_n;
       lit_sum <= lit_sum_n;
     end
   end

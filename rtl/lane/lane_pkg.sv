@@ -28,6 +28,7 @@ package lane_pkg;
     logic [7:0]  modes;        // symbol compression modes byte
     logic        first_block;  // first block of its frame
     logic        last_block;   // block with Last_Block set, or LIT_ERROR
+    logic        open_end;     // raw last block issued before the frame's end was seen
   } lit_job_t;
 
   // BLOCK JOBS, HUFFMAN TO SEQUENCE

@@ -139,6 +139,7 @@ module zdec_lane
   pos_t         parse_hold_pos;
   logic         huff_hold_valid, seq_hold_valid;
   pos_t         huff_hold_pos, seq_hold_pos;
+  logic         huff_open_busy;
 
   lane_frame_ring u_frame_ring (
     .clk            (clk),
@@ -201,6 +202,7 @@ module zdec_lane
     .lit_job_valid (lit_job_valid),
     .lit_job       (lit_job),
     .lit_job_ready (lit_job_ready),
+    .open_busy     (huff_open_busy),
     .active        (parse_active)
   );
 
@@ -233,6 +235,9 @@ module zdec_lane
     .rd_valid      (huff_rd_valid),
     .rd_data       (ring_rd_data),
     .avail_pos     (avail_pos),
+    .end_valid     (end_valid),
+    .end_pos       (end_pos),
+    .open_busy     (huff_open_busy),
     .hold_valid    (huff_hold_valid),
     .hold_pos      (huff_hold_pos),
     .table_ce      (huff_ce),

@@ -85,7 +85,9 @@ module zdec_tap (
       ir_shift <= {tdi, ir_shift[3:1]};
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The instruction and the BIST request update on the falling edge of tck in their Update states, as
+  // IEEE 1149.1 has it, so that they take effect with tck stopped low after that edge.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       ir <= IR_IDCODE;
     else if (state == TEST_LOGIC_RESET)
@@ -124,7 +126,7 @@ module zdec_tap (
   end
 
   // BIST REQUEST
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_request <= 1'b0;
       bist_lane_mask <= 8'd0;

@@ -62,7 +62,7 @@ module lane_parse_tb;
     .rd_req (parse_rd_req), .rd_addr (parse_rd_addr), .rd_gnt (parse_rd_gnt), .rd_valid (parse_rd_valid),
     .rd_data (rd_data), .avail_pos (avail_pos), .end_valid (end_valid), .end_pos (end_pos), .end_pop (end_pop),
     .hold_pos (parse_hold_pos), .lit_job_valid (lit_job_valid), .lit_job (lit_job), .lit_job_ready (lit_job_ready),
-    .active (active)
+    .open_busy (busy && current.open_end), .active (active)
   );
 
   sram_256x128 u_ram (
@@ -72,7 +72,7 @@ module lane_parse_tb;
 
   // CASES
   logic [7:0]   stream [STREAM_BYTES];
-  logic [104:0] expected_jobs [JOBS];
+  logic [105:0] expected_jobs [JOBS];
   int           frame_count = 0;
   int           frame_offset [256];   // first byte of each frame in the stream array
   int           frame_length [256];
@@ -291,7 +291,7 @@ module lane_parse_tb;
     repeat (5) @(posedge clk);
     rst_n <= 1'b1;
 
-    wait (expected_jobs[job_index] === {1'b1, {104{1'b1}}} && !busy);
+    wait (expected_jobs[job_index] === {1'b1, {105{1'b1}}} && !busy);
     repeat (50) @(posedge clk);
 
     if (lit_job_valid)
