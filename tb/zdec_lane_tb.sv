@@ -5,7 +5,7 @@ module zdec_lane_tb;
 
   // SIZES AND TIMING RULES
   localparam int IN_LINES = 32768;
-  localparam int OUT_LINES = 32768;
+  localparam int OUT_LINES = 65536;
   localparam int MAX_FRAMES = 512;
   localparam int PAGE_BEATS = 256;
   localparam int RESET_MIN_CYCLES = 2;      // shortest rst_n pulse the lane must accept
@@ -450,6 +450,18 @@ module zdec_lane_tb;
         ready_percent = 80;
         send_case("malformed");
         wait_drained("malformed");
+
+        // Raw last blocks over 4,080 bytes cut short or followed by bytes, each followed by short frames, at full
+        // rate and then with input gaps and output back-pressure
+        load_case("raw_last_block", first, count);
+        gap_percent = 0;
+        ready_percent = 100;
+        send_frames(first, count);
+        wait_drained("raw last blocks");
+        gap_percent = 20;
+        ready_percent = 60;
+        send_frames(first, count);
+        wait_drained("raw last blocks with gaps and back-pressure");
       end
 
       // Sustained reference frames

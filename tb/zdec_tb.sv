@@ -17,6 +17,8 @@ module zdec_tb;
   localparam int AXIL_LIMIT = 200;          // AXI4-Lite clock cycles for a handshake or response
   localparam real TCK_PERIOD_NS = 19.93;    // off the core clock grid, so the phase sweeps
   localparam int REQUEST_LEAD = 2;          // core edges from frames sent to the first edge after a TAP update
+  localparam int HOLD_SEEN_CYCLES = 6;      // core cycles from a TAP update to the lanes held in STATUS
+  localparam int HOLD_CLEAR_READS = 1000;   // STATUS reads while a lane finishes a run after the request fell
 
   // REGISTER MAP
   localparam logic [11:0] REG_ID = 12'h000;
@@ -416,6 +418,12 @@ module zdec_tb;
   always @(posedge axil_clk)
     axil_cycle <= axil_cycle + 1;
 
+  real ar_handshake_ns = 0.0;     // time of the last read's address handshake
+
+  always @(posedge axil_clk)
+    if (s_axil_arvalid && s_axil_arready)
+      ar_handshake_ns = $realtime;
+
   // Inputs change and outputs are sampled half a core cycle before each AXI4-Lite rising edge, so what is
   // sampled is what that edge will see.
   task automatic axil_tick();
@@ -745,6 +753,85 @@ module zdec_tb;
     tap_shift(1'b0, 32, '0, value);
     if (value[31:0] !== IDCODE_VALUE)
       report_error($sformatf("%s: IDCODE %h, expected %h", what, value[31:0], IDCODE_VALUE));
+  endtask
+
+  // TAP UPDATE TIMING
+  // IEEE 1149.1 latches a data register's parallel output on the falling edge of tck in Update-DR, and tck may
+  // stop low in any state.
+  event update_dr_entered;
+  real  update_fall_ns = 0.0;     // falling edge of tck in the last Update-DR
+  int   tck_rises = 0;
+
+  always @(posedge tck)
+    tck_rises++;
+
+  real clk_rise_ns = 0.0;
+
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
+
+  // Distance in ns from a time to the nearest rising edge of clk
+  function automatic real clock_edge_distance(input real at_ns);
+    real phase;
+
+    phase = (at_ns - clk_rise_ns) - period_ns * $floor((at_ns - clk_rise_ns) / period_ns);
+    return phase < period_ns / 2.0 ? phase : period_ns - phase;
+  endfunction
+
+  // From Run-Test/Idle, scans MBIST_CTRL into Update-DR and returns at the falling edge of tck there, with tms
+  // low so that the next rising edge moves to Run-Test/Idle.
+  task automatic mbist_scan_to_update(input logic start, input logic [MAX_LANES-1:0] mask);
+    logic [8:0] value;
+    logic       unused;
+
+    value = {mask, start};
+    tap_moves(3, 16'b001);
+    for (int i = 0; i < 9; i++)
+      tap_step(i == 8, value[i], unused);
+    tap_step(1'b1, 1'b0, unused);
+    update_fall_ns = $realtime + TCK_PERIOD_NS / 2.0;
+    -> update_dr_entered;
+    @(negedge tck);
+    tms = 1'b0;
+  endtask
+
+  // Reads STATUS with its address handshake at the first AXI4-Lite edge from `at_ns` on, or at once if that
+  // time has passed.
+  task automatic read_status_at(input real at_ns, output logic [31:0] data, output real handshake_ns);
+    if (at_ns - 2.0 * period_ns > $realtime)
+      #(at_ns - 2.0 * period_ns - $realtime + 0.01);
+    read_reg(REG_STATUS, data);
+    handshake_ns = ar_handshake_ns;
+  endtask
+
+  // The core sees the request within three core cycles of the update. The bench allows three more for the hold
+  // to reach STATUS, so the read still comes before the next rising edge of tck, half a period after the update.
+  task automatic expect_hold_after_update(input logic [MAX_LANES-1:0] mask, input string what);
+    logic [31:0] data;
+    real         handshake_ns;
+    real         after;
+
+    read_status_at(update_fall_ns + HOLD_SEEN_CYCLES * period_ns, data, handshake_ns);
+    after = (handshake_ns - update_fall_ns) / period_ns;
+    if (data[15:8] !== 8'(mask))
+      report_error($sformatf("%s: STATUS %h read %.2f core cycles after the falling edge of tck in Update-DR, lanes %b not held",
+        what, data, after, mask));
+    else
+      $display("%s: lanes %b held in STATUS %.2f core cycles after the falling edge of tck in Update-DR", what, mask, after);
+  endtask
+
+  // A lane running when the request falls stays held until its run ends.
+  task automatic wait_hold_clear(input string what);
+    logic [31:0] data;
+    int          count;
+
+    count = 0;
+    do begin
+      read_reg(REG_STATUS, data);
+      count++;
+    end while (data[15:8] != 8'd0 && count < HOLD_CLEAR_READS);
+    if (data[15:8] !== 8'd0)
+      report_error($sformatf("%s: lanes %b still held %0d STATUS reads after the request fell", what, data[15:8], count));
   endtask
 
   // RESETS
@@ -1617,6 +1704,132 @@ module zdec_tb;
       end
 
       default: report_error({"unknown test ", test});
+    endcase
+
+    // FURTHER TESTS
+    // The bench is held to twelve runs, so these go on after the run named.
+    case (test)
+      // BIST request taken on the falling edge of tck in Update-DR, with tck stopped there and running, and a
+      // request raised within a few core cycles of a core reset
+      "tap": begin
+        logic [MAX_LANES-1:0] mask;
+        logic [31:0]          status;
+        int                   rises;
+        string                what;
+        real                  reset_from [11] = '{-4.0, -4.0, -4.0, -4.0, -3.0, -3.0, -3.0, -2.0, -2.0, -1.0, 0.6};
+        real                  reset_to [11] = '{4.0, 5.0, 6.0, 7.0, 5.0, 6.0, 7.0, 6.0, 7.0, 7.0, 8.8};
+        real                  fall_ns;
+
+        load_case("rle", rle_first, rle_count);
+
+        // tck stopped low after the falling edge in Update-DR
+        mask = 8'h09 & all_lanes;
+        tap_instruction(IR_MBIST_CTRL);
+        mbist_scan_to_update(1'b1, mask);
+        tck_run = 1'b0;
+        rises = tck_rises;
+        expect_hold_after_update(mask, "tck stopped in Update-DR");
+        #(update_fall_ns + 200.0 * period_ns - $realtime);
+        read_reg(REG_STATUS, status);
+        if (status[15:8] !== 8'(mask))
+          report_error($sformatf("tck stopped in Update-DR: STATUS %h 200 core cycles after the update, lanes %b not held",
+            status, mask));
+        if (tck_rises != rises)
+          report_error("tck did not stay stopped in Update-DR");
+        tck_run = 1'b1;
+        @(posedge tck);
+        mbist_wait_done(mask, 30, "run requested with tck stopped");
+        mbist_request(1'b0, 8'h00);
+        wait_hold_clear("run requested with tck stopped");
+
+        // tck running, the update at a new phase to the core clock each time
+        for (int i = 0; i < 4; i++) begin
+          mask = 8'(8'h21 << i) & all_lanes;
+          what = $sformatf("tck running, update %0d", i);
+          mbist_scan_to_update(1'b1, mask);
+          expect_hold_after_update(mask, what);
+          mbist_wait_done(mask, 30, what);
+          mbist_request(1'b0, 8'h00);
+          wait_hold_clear(what);
+        end
+
+        // Request raised across a core reset of at least 8 core cycles that falls 1 to 4 core cycles before the
+        // update and rises 4 to 7 core cycles after it. The update is on the falling edge of tck, so the request is
+        // high while the core is in reset and must start no run. The last reset falls just after the update and
+        // so rises later, to keep its 8 cycles.
+        for (int i = 0; i < $size(reset_from); i++) begin
+          mask = 8'(8'h0F << (i % 3)) & all_lanes;
+          what = $sformatf("core reset from %.1f to %.1f core cycles after the update", reset_from[i], reset_to[i]);
+
+          // The scan reaches the falling edge in Update-DR 13.5 tck periods after a rising edge in Run-Test/Idle.
+          // The reset's edges keep away from the rising edges of clk, where the bench and the design could see
+          // the pin in either order.
+          do begin
+            @(posedge tck);
+            fall_ns = $realtime + 13.5 * TCK_PERIOD_NS;
+          end while (clock_edge_distance(fall_ns + reset_from[i] * period_ns) < 0.15
+                     || clock_edge_distance(fall_ns + reset_to[i] * period_ns) < 0.15);
+          fork
+            mbist_scan_to_update(1'b1, mask);
+            begin
+              @(update_dr_entered);
+              if (update_fall_ns - fall_ns > 0.001 || fall_ns - update_fall_ns > 0.001)
+                report_error($sformatf("%s: falling edge in Update-DR at %.3f ns, %.3f ns expected", what, update_fall_ns,
+                  fall_ns));
+              #(update_fall_ns + reset_from[i] * period_ns - $realtime);
+              rst_n = 1'b0;
+              #((reset_to[i] - reset_from[i]) * period_ns);
+              rst_n = 1'b1;
+            end
+          join
+          wait_cycles(400);
+          count = errors;
+          mbist_expect_refused(what);
+          expect_reg(REG_STATUS, 32'h0, 32'hFF00, what);
+          if (errors == count)
+            $display("%s: request acknowledged without a run, no lane held", what);
+          mbist_request(1'b0, 8'h00);
+          wait_hold_clear(what);
+        end
+
+        // Every lane takes frames again
+        read_counters();
+        for (int i = 0; i < 3 * lane_count; i++)
+          send_frames(rle_first + i % rle_count, 1);
+        wait_drained("traffic after the requests across core resets");
+        check_lane_use(all_lanes, 3 * lane_count, 0, "after the requests across core resets");
+        for (int i = 0; i < lane_count; i++)
+          if (lane_delta[i] == 0)
+            report_error($sformatf("lane %0d took no frame after the requests across core resets", i));
+      end
+
+      // Raw last blocks over 4,080 bytes cut short or followed by bytes, each followed by short frames, on one
+      // lane after the order run and on every lane after the traffic run
+      "order", "traffic": begin
+        logic [MAX_LANES-1:0] lanes;
+
+        load_case("raw_last_block", first, count);
+        expected_errors = 0;
+        for (int i = 0; i < count; i++)
+          expected_errors += frame_error[first + i];
+        if (expected_errors == 0)
+          report_error("case raw_last_block holds no error frame");
+        if (test == "order") begin
+          lanes = 8'(1 << (lane_count - 1));
+        end else begin
+          lanes = all_lanes;
+          gap_percent = 20;
+          ready_percent = 60;
+        end
+        write_reg(REG_CONTROL, 32'(lanes));
+        wait_cycles(16);
+        read_counters();
+        send_frames(first, count);
+        wait_drained("raw last blocks");
+        check_lane_use(lanes, count, expected_errors, "raw last blocks");
+      end
+
+      default: ;
     endcase
 
     wait_cycles(20);

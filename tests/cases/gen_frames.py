@@ -486,6 +486,51 @@ def case_flush_queue():
                      % FLUSH_LITERALS)]
 
 
+RAW_LAST_CUTS = (0, 1, 6, 22, 500, 1337, 2500, PAGE_BYTES - 166, PAGE_BYTES - 1)
+RAW_LAST_EXTRAS = (1, 2921, 5144)
+RAW_LAST_SHORT = ((3, ("predefined", "predefined", "predefined")), (2, ("rle", "rle", "rle")),
+                  (1, ("fse", "fse", "fse")))
+
+
+def short_match_frames(rng):
+    """Frames of 20 to 30 bytes: one to three raw literals and a match to the end of the page."""
+    frames = []
+    for count, modes in RAW_LAST_SHORT:
+        literals = bytes(rng.randrange(256) for _ in range(count))
+        frame = encoder.FrameEncoder()
+        frame.compressed_block(literals, [(count, PAGE_BYTES - count, count)], literal_mode="raw", modes=modes,
+                               last=True)
+        if not 20 <= len(frame.finish()) <= 30:
+            raise SystemExit("raw_last_block: short frame of %d bytes" % len(frame.finish()))
+        frames.append(finished(frame, "%d literal%s and a %d-byte match, %s tables" % (
+            count, "s" if count > 1 else "", PAGE_BYTES - count, modes[0])))
+    return frames
+
+
+def case_raw_last_block():
+    # A raw last block over 4,080 bytes streams through the frame ring before the frame's end is known, so
+    # a frame that ends inside it or goes on after it must still give an error page, and the frames after
+    # it their own pages.
+    rng = random.Random(9600)
+    page = bytes(rng.randrange(256) for _ in range(PAGE_BYTES))
+    exact = encoder.FrameEncoder()
+    exact.raw_block(page, last=True)
+    whole = exact.finish()
+    short = short_match_frames(rng)
+    frames = [finished(exact, "raw last block of 4096 bytes")]
+    for kept in RAW_LAST_CUTS:
+        frames.append(Frame(whole[:len(whole) - PAGE_BYTES + kept],
+                            "raw last block of 4096 bytes cut after %d" % kept, reason="truncated"))
+        frames += short
+    for extra in RAW_LAST_EXTRAS:
+        frames.append(Frame(whole + bytes(rng.randrange(256) for _ in range(extra)),
+                            "raw last block of 4096 bytes and %d byte%s after it" % (extra, "s" if extra > 1 else ""),
+                            reason="bytes_after_last_block"))
+        frames += short
+    frames.append(frames[0])
+    return frames
+
+
 # MALFORMED CASES
 def sentence_page(seed):
     rng = random.Random(seed)
@@ -761,6 +806,7 @@ CASES = [
     ("rle_wait", case_rle_wait),
     ("rle_section", case_rle_section),
     ("flush_queue", case_flush_queue),
+    ("raw_last_block", case_raw_last_block),
     ("workload", lambda: reference_frames(16)),
     ("workload_litheavy", lambda: literal_heavy_frames(16)),
 ]
