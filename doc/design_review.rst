@@ -44,8 +44,8 @@ named as it is selected with ``+test=NAME``.
        its page, putting the order FIFO out of step, or gave no page and hung the collector.
      - high
      - A frame is the bytes up to ``in_last``. An early ``in_last`` and bytes after the last block are errors,
-       and every frame gives one page. Open for a raw last block over 4,080 bytes, which is issued before its
-       end is known (specification, Errors).
+       and every frame gives one page. A raw last block over 4,080 bytes is issued before its end is known,
+       and its copy is bounded by the frame's end (specification, Frame ring).
      - lane ``malformed``, top ``order``
    * - 5
      - A literal length beyond the block's literals took the next frame's literals, a short raw block
@@ -176,9 +176,12 @@ specification. None of these changes has had a review of its own.
      - lane ``workload`` (``page_cycles``)
    * - A compressed block, or a raw block that is not the last, is limited to 4,080 bytes. A larger raw
        last block streams through the frame ring.
-     - The ring writes whole words, so a resident block must leave the word that holds the tail. This opens
-       the weakness noted under finding 4.
-     - lane ``malformed`` and the ``bigblock`` cases
+     - The ring writes whole words, so a resident block must leave the word that holds the tail. The
+       streamed block's copy is bounded by the frame's end, so a frame that ends inside it or goes on after
+       it is an error, and the page's end waits for the frame's end.
+     - lane ``malformed`` and the ``bigblock`` cases, lane ``formats`` for the raw block of 4,096 bytes, and
+       the ``raw_last_block`` case (cut short or followed by bytes) in lane ``malformed`` and top ``order``
+       and ``traffic``
    * - The core reset has a synchronizer in every pocket's spine stage, and only the AXI4-Lite reset
        synchronizer stays in the middle pocket. The pin has three core periods to every synchronizer,
        and the minimum core reset is 8 cycles.

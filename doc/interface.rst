@@ -326,9 +326,7 @@ Page input (``s_axis``) and lane input link
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - A frame is exactly the bytes from its first beat up to its ``tlast`` beat. Frames of any length are
-  accepted, and one that is not a valid page frame returns an error page. The one exception is a frame
-  whose last block is a raw block over 4,080 bytes and that ends inside it or has bytes after it, which the
-  specification lists as an open weakness.
+  accepted, and one that is not a valid page frame returns an error page.
 - Every byte of a beat without ``tlast`` is taken, whatever ``tkeep`` holds.
 - On the ``tlast`` beat the bytes taken are byte 0 up to the highest set bit of ``tkeep``. A ``tlast`` beat with
   ``tkeep`` zero adds no byte.
@@ -419,15 +417,18 @@ the cycle in which it releases may or may not be counted.
 
 A disabled lane finishes the frames it holds and takes no new one. A frame not yet started goes to the next
 free lane, except one that starts in the first core cycle of the new mask, which can still go to the lane.
-With no lane enabled, frames wait.
+The new mask applies from the edge at which the write's ``bvalid`` rises, so a frame whose first beat is
+taken on ``s_axis`` after that edge does not go to a lane that the write disabled. With no lane enabled,
+frames wait.
 
 TAP
 ---
 
 The TAP is an IEEE 1149.1 controller with a 4-bit instruction register. It has no boundary-scan register,
 because the chip-level TAP owns boundary scan. The instruction register captures 0001 and holds IDCODE
-after ``trst_n`` and in Test-Logic-Reset. Registers shift least significant bit first, and an unused
-instruction selects BYPASS.
+after ``trst_n`` and in Test-Logic-Reset. It loads on the falling edge of ``tck`` in Update-IR, and the
+MBIST_CTRL request and mask load on the falling edge in Update-DR. Registers shift least significant bit
+first, and an unused instruction selects BYPASS.
 
 .. list-table::
    :header-rows: 1
@@ -475,19 +476,23 @@ instruction selects BYPASS.
      - fail bits of lane i, in the order of ``bist_fail``, kept until the lane's next run
 
 Bits of lanes at or above ``LANES`` read 0. Each of the 73 status bits crosses into ``tck`` through its own
-two-stage synchronizer, so one capture can mix two core cycles. Status is therefore read twice and taken
-when both captures agree, or read again after the lanes show state 3, when it no longer changes. A lane
-that is running when the request falls, or when a TAP reset drops it, shows state 2 until its run ends and
-then state 0.
+two-stage synchronizer, so one capture can mix two core cycles. A lane that steps from state 1 to state 2
+changes both state bits at one core edge, so one capture can show state 3 while the lane is only starting
+its run. Status is taken only from two captures in a row that agree. A lane that is running when the
+request falls, or when a TAP reset drops it, shows state 2 until its run ends and then state 0.
 
 A run goes as follows.
 
-#. Load MBIST_CTRL with the lane mask and start set. The core sees the request within three core cycles. If
-   it has seen the request low since its last reset, a session begins and the mask is sampled.
+#. Load MBIST_CTRL with the lane mask and start set. The core sees the request within three core cycles of
+   the falling edge of ``tck`` in Update-DR, also when ``tck`` stops low after it. If it has seen the request
+   low since its last reset, a session begins and the mask is sampled.
 #. Each masked lane is held from dispatch, finishes the frames it holds, runs March C- on its seven macros
-   (about 2,600 core cycles) and reports done.
-#. Read MBIST_STATUS until every masked lane shows state 3, then read it once more and take the fail bits
-   from that capture.
+   (about 2,600 core cycles) and reports done. Two core cycles after the acknowledge rises in the core, the
+   sequencer starts each masked lane that is idle, and the lane shows state 2 from the next cycle. A started
+   lane runs to done even if the request falls. A lane not started by the edge at which the acknowledge
+   falls goes back to state 0.
+#. Read MBIST_STATUS until two captures in a row agree and show state 3 for every masked lane, and take the
+   fail bits from them.
 #. Load MBIST_CTRL with start clear. The session ends, the lanes restart their rings from empty and take
    frames again. A new run needs start written clear before it is written set again.
 
@@ -506,7 +511,8 @@ Where requests meet
    * - pages ready on several lanes at once
      - The order FIFO decides, and a later page waits in its lane. The output order is that of the frames.
    * - a frame while no lane is free
-     - The frame waits and ``s_axis_tready`` falls once the input slice is full.
+     - The frame waits and ``s_axis_tready`` falls once the input slice is full. The input slice holds two
+       beats.
    * - a page end and a frame start for one lane in one cycle
      - Both count, and the lane's outstanding count is unchanged.
    * - BIST request against traffic
@@ -530,8 +536,8 @@ Where requests meet
      - Frames and pages in flight are discarded, and any BIST run is aborted. Registers, counters and the TAP
        keep their values.
    * - core reset with the BIST request high
-     - After the reset the request is acknowledged without a run and no lane is held. A new run needs start
-       written clear, then set.
+     - After the reset the request is acknowledged without a run and no lane is held, also when the request
+       was raised during the reset. A new run needs start written clear, then set.
    * - AXI4-Lite reset during a transaction
      - The transaction is dropped without a response. The registers return to their reset values, so every
        lane is enabled again.

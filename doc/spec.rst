@@ -547,8 +547,11 @@ Because the word that holds the tail cannot be written again, a block that must 
 only if it is at most one word shorter than the ring, 4,080 bytes. Parse issues a compressed block only once
 the whole block is in the ring, so its literal and sequence sections are resident when their units start. A
 compressed block, or a raw block that is not the frame's last, over 4,080 bytes is an error (too large for
-the ring). A raw last block of up to 4,096 bytes is issued before its end has arrived and streams through
-the ring while the Huffman unit copies it, because the Huffman unit's hold advances with the copy.
+the ring). A raw last block of 4,081 to 4,096 bytes is issued before its end has arrived and streams
+through the ring while the Huffman unit copies it, because the Huffman unit's hold advances with the copy.
+Its copy is bounded by the frame's end. The Huffman unit ends the frame in error when the frame ends inside
+the block or goes on after it, and passes the block on only once the frame's end is known, so the page's
+end waits for the frame's end.
 
 Job chain
 ~~~~~~~~~
@@ -557,9 +560,9 @@ The units pass descriptors over valid/ready channels whose payload holds until t
 
 - Parse checks the frame header, reads block headers and section headers, skips table descriptions and
   bitstreams, and issues one literal job for each block. A block is issued once its bytes are known to lie
-  inside the frame, and a last block once the frame ends exactly with it. Every frame gives exactly one job
-  marked as the last block. An error becomes a job of kind ``LIT_ERROR``, after which parse drops the frame
-  up to its end.
+  inside the frame, and a last block once the frame ends exactly with it, except a raw last block over
+  4,080 bytes (see Frame ring). Every frame gives exactly one job marked as the last block. An error
+  becomes a job of kind ``LIT_ERROR``, after which parse drops the frame up to its end.
 - Huffman takes the jobs in order, decodes the literals and passes one sequence job per literal job once the
   block's literals are all written.
 - Sequence builds the three FSE tables, decodes the sequences and issues copy commands: a block command, one
@@ -672,6 +675,9 @@ the lane is decoded normally. The labels are those of the bench's error cases.
    * - parse
      - bytes after the last block
      - ``bytes_after_last_block``, ``sequence_bytes_after_header``
+   * - Huffman
+     - a raw last block over 4,080 bytes that the frame ends inside or goes on after (see Frame ring)
+     - ``truncated``, ``bytes_after_last_block``
    * - parse
      - literal sizes of the frame summing past 4,096
      - ``literal_sum``
@@ -705,21 +711,13 @@ the lane is decoded normally. The labels are those of the bench's error cases.
      - output past 4,096 bytes, or a last block ending short of it
      - ``output_overrun``, ``output_short``
 
-Open weakness
-~~~~~~~~~~~~~
-
-A raw last block over 4,080 bytes cannot be resident at once, so parse issues it before its end is known
-and then only drops the rest of the frame. A frame cut short inside such a block, or bytes after it, is
-therefore not detected, and the page is not flagged as an error. A block cut short is completed from
-whatever bytes follow it in the ring, so its page can wait for the next frame sent to that lane. Detecting
-these cases would need the page held back until the frame end is seen, or a larger frame ring.
-
 Cycle budget
 ------------
 
-The reference page has 2,000 literals in four Huffman streams and 400 sequences, about 2.8 KB compressed, of
-which about 1.4 KB is the literal section and 1.4 KB the sequence section. The table gives the plan's
-estimate for each step beside the figure measured in simulation.
+The reference page has 2,000 literals in four Huffman streams and 400 sequences with FSE tables of 8/7/7.
+Its frames in the lane bench have 2.5 to 2.85 KB, of which 1.7 to 2.0 KB is the literal section and about
+0.85 KB the sequence section. The table gives the plan's estimate for each step beside the figure measured
+in simulation.
 
 .. list-table::
    :header-rows: 1
@@ -786,16 +784,39 @@ and match length.
    * - 9/8/9
      - about 5,200
 
-The lane bench measures a lane fed at full rate with reference pages at 3,117 cycles a page in steady state
-and prints ``FIGURE page_cycles N``, which must not exceed 3,500. The plan's estimate of 2,450 cycles, bound
-by the literal stage, no longer holds, because the weights and the table fill are slower than planned and
-the FSE builds no longer overlap the literal decode.
+Every compressed block with sequences builds each table that it does not repeat, so a page's time grows by
+these build times for each such block. Pages leave in order, so the pages of the other lanes wait behind
+such a page. A page of 324 blocks of 1 to 24 bytes, 99 of them compressed with tables of 5/5/5, takes
+about 37,500 cycles, and with tables of 9/8/9 in every compressed block (26 to 44 bytes) about 503,000
+(Lane cycle budget runs).
+
+The lane bench measures a lane fed at full rate with reference pages at 3,109 cycles a page in steady state
+and prints ``FIGURE page_cycles N``, which must not exceed 3,500. The figure holds for frames of up to about
+3.2 KB with at most about 2,040 literals and FSE tables of accuracy log 8 or less. The zstandard library
+writes the reference pages so at level 19, in 2.5 to 2.8 KB with tables of 6/6/6, and these take 2,942
+cycles a page. Other legal encodings of a page take longer, and the delays below add up (Lane cycle budget
+runs):
+
+- A table of log 9 adds its longer build. The reference page's literals and sequences take 4,117 to 4,439
+  cycles a page as raw literals with one table of log 9, and 6,231 as Huffman literals with tables of
+  9/8/9.
+- A frame loads beside the previous frame's sequence section only while both fit the frame ring's 4,080
+  bytes, up to about 3.2 KB beside the reference page's section of 0.85 KB. A larger frame waits for that
+  section's decode. Frames of 3.25 to 3.6 KB take 5,604 to 5,701 cycles a page, and 9,146 with tables of
+  9/8/9.
+- A frame of more than about 2,040 literals can reserve its literals only once the previous frame's copy
+  has freed room in the 4 KB literal ring. Pages of 2,100 literals take 4,459 cycles. The library writes
+  the reference pages at level 3 with about 2,400 literals and 300 sequences, and at level 1 with about
+  2,750 literals and 200 sequences, which take 4,190 and 4,529 cycles a page.
+
+The plan's estimate of 2,450 cycles, bound by the literal stage, does not hold, because the weights and the
+table fill are slower than planned and the FSE builds do not overlap the literal decode.
 
 With six lanes the requirements' rate is taken in proportion: 6/8 of 9,362 output bytes per 1,000 core
-cycles, which is 7,022 (6 x 4,096 bytes in 3,500 cycles, about 5.6 GB/s at 800 MHz). Six lanes at 3,117
-cycles a page give at most 7,884. The dispatcher sends one frame at a time, 350 cycles for a reference frame
+cycles, which is 7,022 (6 x 4,096 bytes in 3,500 cycles, about 5.6 GB/s at 800 MHz). Six lanes at 3,109
+cycles a page give at most 7,905. The dispatcher sends one frame at a time, 350 cycles for a reference frame
 plus any wait on a lane's full frame ring, so the lanes set the rate while the dispatcher spends under
-3,117 / 6, about 520 cycles, on each frame. The top bench measures the rate on a sustained stream of
+3,109 / 6, about 520 cycles, on each frame. The top bench measures the rate on a sustained stream of
 reference pages and prints ``FIGURE out_bytes_per_kcycle N``, which must be at least 7,022. Only the top bench
 sees the dispatcher and the ring stall together.
 
@@ -836,12 +857,18 @@ Test logic
 BIST control from the TAP
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The TAP loads its instruction register on the falling edge of ``tck`` in Update-IR and the MBIST_CTRL
+request and mask on the falling edge in Update-DR, as IEEE 1149.1 has it, so the request reaches the core
+within three core cycles of that falling edge, also when ``tck`` stops low after it. In Test-Logic-Reset the
+instruction returns to IDCODE and the request and mask clear.
+
 The start bit of MBIST_CTRL is a level request. It enters the core clock through a two-stage synchronizer
 that the core reset does not reset. A register ``armed`` resets low and is set while the synchronized request
 is low. A session begins when the request is high and ``armed`` is set, and the lane mask is sampled then.
-A request that is already high when a core reset ends is therefore acknowledged without a run, and a new run
-needs the request seen low first. The session ends when the request falls. A lane already running keeps its
-start until it reports done, so a TAP reset lets the run finish. A core reset aborts every run and clears done.
+A request that is already high when a core reset ends, including one raised while the core is held in
+reset, is therefore acknowledged without a run, and a new run needs the request seen low first. The session
+ends when the request falls. A lane already running keeps its start until it reports done, so a TAP reset
+lets the run finish. A core reset aborts every run and clears done.
 
 The lane mask crosses from ``tck`` into ``clk`` without a synchronizer, as a quasi-static signal. It is sampled
 only when a session begins, at least two core edges after the TAP update that raised the request, and a
@@ -912,10 +939,11 @@ Top floorplan
   lane, and the first routes drew such wires straight across the lanes' arms.
 - With the lane's L blocked on M1 to M6 in its abstract, the top's global route left 6,600 to 13,100
   overflowing edges, most of them across the lanes' arms, so the spine and the pockets do not hold the top's
-  wiring as estimated above. The top therefore uses the tracks that the lane leaves free on M3 to M6 between
-  the lane's own shapes. On M1 and M2, where it needs about 1 mm of wire over the lanes, the L stays
-  blocked. This departs from the plan and stays open (see the
-  design review).
+  wiring as estimated above. The top's router therefore uses the tracks that the lane leaves free on M3 to
+  M6 over the lanes, between the lane's own shapes. On M1 and M2, where it needs about 1 mm of wire over
+  the lanes, the L stays blocked. This departs from the plan (see the design review).
+- Each level is extracted with the other's metal as an obstruction, not as conductors, so the coupling
+  between the top's wires and the lane's wires over the lanes is in no timing run. This is an open item.
 - The hardened lane is a rectangle to the placer and to sign-off. Where a check reads the lane by its
   bounding box, the project's own check that no top instance overlaps the lane's L stands in.
 
@@ -1077,7 +1105,8 @@ three resets at their minimum length.
    * - ``overlap``
      - offsets 1, 3, 15, 16, 17, 31 and 47 at every start byte with lengths 3 and 64, and the all-zero page
    * - ``malformed``
-     - every error case, each followed by a good frame, including truncated, one-byte and overlong frames
+     - every error case, each followed by a good frame, including truncated, one-byte and overlong frames,
+       then raw last blocks of 4,096 bytes cut short or followed by bytes, each followed by short frames
    * - ``workload``
      - sustained reference frames, printing ``FIGURE page_cycles``
    * - ``stress``
@@ -1112,15 +1141,18 @@ three resets at their minimum length.
      - slow and fast pages on a west and an east lane with error pages and back-pressure, so that a later page
        is ready before an earlier one, back-to-back one-beat frames, two pages in a row from one lane, and a
        lane holding two frames whose first page is held on the spine by back-pressure while a third frame
-       waits for it
+       waits for it, then raw last blocks of 4,096 bytes cut short or followed by bytes on one lane
    * - ``traffic``
-     - every case on all lanes with input gaps and random ``m_axis_tready``
+     - every case on all lanes with input gaps and random ``m_axis_tready``, then the raw last blocks on all
+       lanes
    * - ``regs``
      - register reset values and access, handshake orders, unmapped addresses, a read and a write of CONTROL
        together, the lane mask, counters and STATUS, and STATUS for each lane alone with one to three frames
        held back
    * - ``tap``
-     - IDCODE after ``trst_n`` with ``tck`` stopped, straight into Shift-IR, BYPASS, the TAP beside traffic
+     - IDCODE after ``trst_n`` with ``tck`` stopped, straight into Shift-IR, BYPASS, the TAP beside traffic,
+       then a BIST request taking effect at the falling edge of ``tck`` in Update-DR with ``tck`` stopped low
+       and running, and a request raised 1 to 4 core cycles before a core reset ends starting no run
    * - ``mbist``
      - BIST requested from the TAP alone on lanes holding frames during traffic, then held lanes taking no
        frame and released lanes decoding again

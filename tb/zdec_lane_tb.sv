@@ -478,6 +478,46 @@ module zdec_lane_tb;
         end
       end
 
+      // Cycles a page for the frames of one case (+case=NAME), sent back to back at full rate. This run is not
+      // in the sign-off list. Pages may take far longer than the stall limit, so each page may take up to
+      // +page_limit=N cycles.
+      "budget": begin
+        string  name;
+        longint page_limit;
+        longint span;
+        longint gap;
+        longint gap_min;
+        longint gap_max;
+
+        if (!$value$plusargs("case=%s", name))
+          name = "workload";
+        if (!$value$plusargs("page_limit=%d", page_limit))
+          page_limit = 1000000;
+        cycle_limit = 64'd20_000_000;
+        send_case(name);
+        idle_cycles = 0;
+        while ((send_queue.size() > 0 || drive_frame >= 0 || expect_queue.size() > 0) && idle_cycles <= page_limit)
+          @(posedge clk);
+        if (idle_cycles > page_limit)
+          report_error($sformatf("budget %s: no output for %0d cycles with %0d pages owed", name, page_limit,
+            expect_queue.size()));
+        if (page_end.size() < 8) begin
+          report_error($sformatf("budget %s: %0d pages, too few for a steady-state figure", name, page_end.size()));
+        end else begin
+          gap_min = page_end[4] - page_end[3];
+          gap_max = gap_min;
+          for (int i = 5; i < page_end.size(); i++) begin
+            gap = page_end[i] - page_end[i - 1];
+            gap_min = gap < gap_min ? gap : gap_min;
+            gap_max = gap > gap_max ? gap : gap_max;
+          end
+          span = page_end[page_end.size() - 1] - page_end[3];
+          $display("budget %s: first page at cycle %0d, pages 5 to %0d each %0d to %0d cycles apart", name,
+            page_end[0], page_end.size(), gap_min, gap_max);
+          $display("FIGURE page_cycles %0d", (span + (page_end.size() - 4) / 2) / (page_end.size() - 4));
+        end
+      end
+
       // Sustained literal-heavy frames under heavy back-pressure and gaps
       "stress": begin
         gap_percent = 30;
