@@ -1801,6 +1801,27 @@ module zdec_tb;
         for (int i = 0; i < lane_count; i++)
           if (lane_delta[i] == 0)
             report_error($sformatf("lane %0d took no frame after the requests across core resets", i));
+
+        // MBIST_CTRL captures its request and mask, which trst_n and Test-Logic-Reset clear
+        begin
+          logic [127:0] captured;
+
+          mbist_request(1'b0, 8'hA5 & all_lanes);
+          tap_instruction(IR_MBIST_CTRL);
+          tap_shift(1'b0, 9, {119'd0, 8'hA5 & all_lanes, 1'b0}, captured);
+          if (captured[8:0] !== {8'hA5 & all_lanes, 1'b0})
+            report_error($sformatf("MBIST_CTRL captured %b, %b written", captured[8:0], {8'hA5 & all_lanes, 1'b0}));
+          tap_moves(6, 16'b011111);
+          tap_instruction(IR_MBIST_CTRL);
+          tap_shift(1'b0, 9, {119'd0, 8'h5A & all_lanes, 1'b0}, captured);
+          if (captured[8:0] !== 9'd0)
+            report_error($sformatf("MBIST_CTRL captured %b after Test-Logic-Reset", captured[8:0]));
+          tap_start();
+          tap_instruction(IR_MBIST_CTRL);
+          tap_shift(1'b0, 9, 128'd0, captured);
+          if (captured[8:0] !== 9'd0)
+            report_error($sformatf("MBIST_CTRL captured %b after trst_n", captured[8:0]));
+        end
       end
 
       // Raw last blocks over 4,080 bytes cut short or followed by bytes, each followed by short frames, on one
