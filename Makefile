@@ -88,7 +88,7 @@ OWN_SIGNOFF_CHECKS = check-floorplan lane-checks top-check top-final-check check
   scan-shift-lane scan-shift-lane-broken scan-shift-top scan-shift-top-broken scan-join-paths scan-join-paths-broken \
   bist-sim-top bist-sim-top-broken \
   reset-x-lane reset-x-top reset-x-lane-broken reset-x-top-broken scan-wire-lane scan-wire-lane-broken \
-  scan-wire-top flat-timing-lane flat-timing-lane-broken flat-timing-top
+  scan-wire-top flat-timing-lane flat-timing-lane-broken flat-timing-top coupled-timing-top coupled-timing-top-broken
 .PHONY: signoff
 signoff:
 	mkdir -p $(BUILD)/signoff

@@ -76,15 +76,36 @@ if {[catch {
   }
 
   # PARASITICS
-  set block_spef [flat_file [flat_setting FLAT_BLOCK_SPEF]]
+  # FLAT_INSTANCE_SPEFS may give instances of the block SPEFs of their own, as pairs of instance path and
+  # SPEF. The other instances read FLAT_BLOCK_SPEF.
+  set instance_spefs {}
+  if {[info exists ::env(FLAT_INSTANCE_SPEFS)]} {
+    foreach {path spef} $::env(FLAT_INSTANCE_SPEFS) {
+      dict set instance_spefs $path [flat_file $spef]
+    }
+  }
   if {$top eq $block} {
+    set block_spef [flat_file [flat_setting FLAT_BLOCK_SPEF]]
     flat_warnings $block_spef [list read_spef $block_spef]
   } else {
     set top_spef [flat_file [flat_setting FLAT_TOP_SPEF]]
     flat_warnings $top_spef [list read_spef $top_spef]
+    set paths {}
     foreach instance $instances {
       set path [get_full_name $instance]
-      flat_warnings "$block_spef at $path" [list read_spef -path $path $block_spef]
+      lappend paths $path
+      if {[dict exists $instance_spefs $path]} {
+        set spef [dict get $instance_spefs $path]
+      } else {
+        set spef [flat_file [flat_setting FLAT_BLOCK_SPEF]]
+      }
+      puts "flat timing: $path reads $spef"
+      flat_warnings "$spef at $path" [list read_spef -path $path $spef]
+    }
+    foreach path [dict keys $instance_spefs] {
+      if {$path ni $paths} {
+        error "flat timing: $top holds no instance $path of $block"
+      }
     }
   }
 
@@ -163,11 +184,44 @@ if {[catch {
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -fields {slew cap} -digits 1 > $report_dir/hold.rpt
   report_tns -digits 1 > $report_dir/tns.rpt
 
+  # FLIP-FLOP SETUP
+  # Latch borrowing holds the worst setup slack at 0 wherever a lockup latch borrows, and hides a slower
+  # path. The worst setup slack at edge-triggered register inputs shows it; it is reported only.
+  set lines [list "top $top, $mode mode, corner $corner, [llength $instances] instances of $block" \
+    [format "setup worst slack %+.1f ps" $setup_ps] \
+    [format "hold worst slack %+.1f ps" $hold_ps]]
+  if {[catch {
+    set flop_setup ""
+    foreach path_end [find_timing_paths -path_delay max -to [all_registers -edge_triggered -data_pins] \
+        -group_path_count 1 -sort_by_slack] {
+      set slack [sta::time_sta_ui [$path_end slack]]
+      if {$flop_setup eq "" || $slack < $flop_setup} {
+        set flop_setup $slack
+      }
+    }
+    lappend lines [format "flop setup worst slack %+.1f ps" $flop_setup]
+  } message]} {
+    puts "flat timing: flop setup not measured: $message"
+  }
+
+  # WORST ENDPOINTS
+  # The worst slack at each of the 2,000 worst endpoints of every path group, so that two runs on the same
+  # netlist can be compared path by path; reported only.
+  foreach {check delay} {setup max hold min} {
+    if {[catch {
+      set endpoints [open $report_dir/endpoints_$check.tsv w]
+      foreach path_end [find_timing_paths -path_delay $delay -group_path_count 2000 -endpoint_path_count 1 \
+          -sort_by_slack] {
+        puts $endpoints [format "%s\t%.2f" [get_full_name [$path_end pin]] [sta::time_sta_ui [$path_end slack]]]
+      }
+      close $endpoints
+    } message]} {
+      puts "flat timing: $check endpoints not written: $message"
+    }
+  }
+
   set summary [open $report_dir/summary.txt w]
-  foreach line [list \
-      "top $top, $mode mode, corner $corner, [llength $instances] instances of $block" \
-      [format "setup worst slack %+.1f ps" $setup_ps] \
-      [format "hold worst slack %+.1f ps" $hold_ps]] {
+  foreach line $lines {
     puts "flat timing: $line"
     puts $summary $line
   }

@@ -180,3 +180,127 @@ flat-timing-top: $(KIT_LIB)/.done
 	  $(call flat_top_run,$(corner),constraints/zdec/$(mode).sdc,$(OWN_CHECKS)/flat_timing_top/$(mode)_$(corner)) || status=1; \
 	  grep "^flat timing: [a-z]* worst\|^PASS\|^FAIL" $(OWN_CHECKS)/flat_timing_top/$(mode)_$(corner)/run.log;)) \
 	exit $$status
+
+# COUPLED TIMING
+# Each level is extracted again with the other level's routed signal wires added as unconnected nets: the
+# top with every lane's wires under its instances, and each lane instance with the top's wires over it.
+# Coupling to the added nets is folded into grounded capacitance on the real nets, and a baseline is
+# extracted from the same layouts in the same way without them, so that the difference is the coupling
+# alone. Both are timed flat in every top mode at SS and FF, and the lane alone in its modes with the coupled
+# SPEF of the instance that gains the most capacitance. The layouts are read from the flow's results unless
+# named.
+COUPLED ?= $(OWN_CHECKS)/coupled_timing
+COUPLED_TOP_LAYOUT ?= $(TOP_RESULTS)
+COUPLED_LANE_LAYOUT ?= $(LANE_RESULTS)
+COUPLED_LANE_LEF ?= $(LANE_VIEWS)/zdec_lane.lef
+COUPLED_TOP_MODES ?= $(FLAT_TOP_MODES)
+COUPLED_LANE_MODES ?= $(FLAT_LANE_MODES)
+COUPLED_CORNERS ?= $(FLAT_CORNERS)
+COUPLED_RULES := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+COUPLED_LEFS := $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x128.lef fakeram_256x64.lef fakeram7_256x32.lef)
+COUPLED_WIRES = openroad -python -exit scripts/coupled_wires.py $(COUPLED_LEFS)
+COUPLED_EXTRACT = openroad -python -exit scripts/coupled_extract.py $(COUPLED_LEFS) --rules $(COUPLED_RULES)
+COUPLED_SPEF = python3 scripts/coupled_spef.py
+COUPLED_TIMING = sta -no_splash -threads 4 -exit scripts/flat_timing.tcl
+.PHONY: coupled-timing-top coupled-timing-top-broken
+
+$(COUPLED)/lane_wires.txt: $(COUPLED_LANE_LAYOUT)/6_final.def
+	mkdir -p $(@D)
+	$(COUPLED_WIRES) --def $< --wires $@ > $(@D)/lane_wires.log 2>&1 || { tail -5 $(@D)/lane_wires.log; rm -f $@; exit 1; }
+	grep "^coupled wires" $(@D)/lane_wires.log
+
+$(COUPLED)/top_wires.txt: $(COUPLED_TOP_LAYOUT)/6_final.def $(COUPLED_LANE_LEF)
+	mkdir -p $(@D)
+	$(COUPLED_WIRES) --lef $(COUPLED_LANE_LEF) --def $< --wires $@ > $(@D)/top_wires.log 2>&1 || { tail -5 $(@D)/top_wires.log; rm -f $@; exit 1; }
+	grep "^coupled wires" $(@D)/top_wires.log
+
+# level log, extraction arguments, SPEF
+coupled_extract = $(COUPLED_EXTRACT) $(2) --spef $(3) > $(COUPLED)/$(1).log 2>&1 || { tail -5 $(COUPLED)/$(1).log; exit 1; }; \
+  grep "^coupled extract: added\|RCX-0045" $(COUPLED)/$(1).log
+
+$(COUPLED)/top_base.spef: $(COUPLED_TOP_LAYOUT)/6_final.def $(COUPLED_LANE_LEF)
+	mkdir -p $(@D)
+	$(call coupled_extract,top_base,--lef $(COUPLED_LANE_LEF) --def $<,$@)
+
+$(COUPLED)/lane_base.spef: $(COUPLED_LANE_LAYOUT)/6_final.def
+	mkdir -p $(@D)
+	$(call coupled_extract,lane_base,--def $<,$@)
+
+# The unfolded top SPEF holds every lane net six times (about 0.7 GB) and is removed once folded.
+$(COUPLED)/top_coupled.spef: $(COUPLED_TOP_LAYOUT)/6_final.def $(COUPLED)/lane_wires.txt $(COUPLED)/top_base.spef
+	$(call coupled_extract,top_coupled,--lef $(COUPLED_LANE_LEF) --def $< --lane-wires $(COUPLED)/lane_wires.txt,$(COUPLED)/top_unfolded.spef)
+	$(COUPLED_SPEF) fold $(COUPLED)/top_unfolded.spef $@.part && mv $@.part $@
+	rm $(COUPLED)/top_unfolded.spef
+	$(COUPLED_SPEF) compare $(COUPLED)/top_base.spef $@ --report $(COUPLED)/top_nets.tsv --label top
+
+# One coupled SPEF for each lane instance, by its place in the top's instance list. instance_spefs.txt
+# pairs each instance's path in the netlist with its SPEF, and worst_lane.txt names the instance that gains
+# the most capacitance.
+$(COUPLED)/instance_spefs.txt: $(COUPLED_LANE_LAYOUT)/6_final.def $(COUPLED)/top_wires.txt $(COUPLED)/lane_base.spef
+	rm -f $@ $(COUPLED)/worst_lane.txt
+	index=0; pairs=""; worst=""; most=-1; \
+	for instance in $$(awk '$$1 == "instance" && $$3 == "zdec_lane" {print $$2}' $(COUPLED)/top_wires.txt); do \
+	  spef=$(COUPLED)/lane_coupled_$$index.spef; \
+	  $(call coupled_extract,lane_coupled_$$index,--def $< --top-wires $(COUPLED)/top_wires.txt --instance "$$instance",$(COUPLED)/lane_unfolded.spef); \
+	  $(COUPLED_SPEF) fold $(COUPLED)/lane_unfolded.spef $$spef || exit 1; \
+	  $(COUPLED_SPEF) compare $(COUPLED)/lane_base.spef $$spef --report $(COUPLED)/lane_nets_$$index.tsv --label "$$instance" || exit 1; \
+	  added=$$(awk -F'\t' 'NR > 1 && $$4 > 0 {sum += $$4} END {printf "%.3f", sum}' $(COUPLED)/lane_nets_$$index.tsv); \
+	  if awk "BEGIN {exit !($$added > $$most)}"; then most=$$added; worst="$$index $$(echo $$instance | tr -d '\\') $$spef $$added"; fi; \
+	  pairs="$$pairs $$(echo $$instance | tr -d '\\') $$spef"; \
+	  index=$$((index + 1)); \
+	done; \
+	rm -f $(COUPLED)/lane_unfolded.spef; \
+	test $$index -gt 0 || { echo "no lane instance in $(COUPLED)/top_wires.txt"; exit 1; }; \
+	echo "$$worst" > $(COUPLED)/worst_lane.txt; \
+	echo "$$pairs" > $@
+	echo "worst lane (index, path, SPEF, fF gained):" $$(cat $(COUPLED)/worst_lane.txt)
+
+COUPLED_INPUTS = $(COUPLED)/top_base.spef $(COUPLED)/top_coupled.spef $(COUPLED)/lane_base.spef $(COUPLED)/instance_spefs.txt
+
+# corner, SDC, top SPEF, lane SPEF (empty when each instance has its own), pairs of instance and SPEF,
+# report folder
+coupled_top_run = mkdir -p $(strip $(6)) && FLAT_TOP=zdec FLAT_BLOCK=zdec_lane FLAT_CORNER=$(strip $(1)) \
+  FLAT_LIBS="$(call flat_libs,$(strip $(1)))" FLAT_NETLISTS="$(COUPLED_TOP_LAYOUT)/6_final.v $(COUPLED_LANE_LAYOUT)/6_final.v" \
+  FLAT_TOP_SPEF=$(strip $(3)) FLAT_BLOCK_SPEF=$(strip $(4)) FLAT_INSTANCE_SPEFS="$(strip $(5))" \
+  FLAT_SDC=$(strip $(2)) FLAT_REPORTS=$(strip $(6)) $(COUPLED_TIMING) > $(strip $(6))/run.log 2>&1
+coupled_result = grep "^flat timing: [a-z]* worst\|^PASS\|^FAIL" $(1)/run.log | sed "s|^|$(notdir $(1)) $(2): |"
+
+# Every session runs even when an earlier one fails, so that one result shows the whole table.
+coupled-timing-top: $(KIT_LIB)/.done $(COUPLED_INPUTS)
+	status=0; \
+	$(foreach mode,$(COUPLED_TOP_MODES),$(foreach corner,$(COUPLED_CORNERS),\
+	  $(call coupled_top_run,$(corner),constraints/zdec/$(mode).sdc,$(COUPLED)/top_base.spef,$(COUPLED)/lane_base.spef,,\
+	    $(COUPLED)/timing/top/baseline/$(mode)_$(corner)) || status=1; \
+	  $(call coupled_result,$(COUPLED)/timing/top/baseline/$(mode)_$(corner),baseline); \
+	  $(call coupled_top_run,$(corner),constraints/zdec/$(mode).sdc,$(COUPLED)/top_coupled.spef,,$$(cat $(COUPLED)/instance_spefs.txt),\
+	    $(COUPLED)/timing/top/coupled/$(mode)_$(corner)) || status=1; \
+	  $(call coupled_result,$(COUPLED)/timing/top/coupled/$(mode)_$(corner),coupled);)) \
+	worst=$$(awk '{print $$3}' $(COUPLED)/worst_lane.txt); \
+	$(foreach mode,$(COUPLED_LANE_MODES),$(foreach corner,$(COUPLED_CORNERS),\
+	  $(call flat_lane_run,$(corner),$(COUPLED_LANE_LAYOUT)/6_final.v,$(COUPLED)/lane_base.spef,constraints/zdec_lane/$(mode).sdc,\
+	    $(COUPLED)/timing/lane/baseline/$(mode)_$(corner)) || status=1; \
+	  $(call coupled_result,$(COUPLED)/timing/lane/baseline/$(mode)_$(corner),baseline); \
+	  $(call flat_lane_run,$(corner),$(COUPLED_LANE_LAYOUT)/6_final.v,$$worst,constraints/zdec_lane/$(mode).sdc,\
+	    $(COUPLED)/timing/lane/coupled/$(mode)_$(corner)) || status=1; \
+	  $(call coupled_result,$(COUPLED)/timing/lane/coupled/$(mode)_$(corner),coupled);)) \
+	python3 scripts/coupled_table.py --timing $(COUPLED)/timing --top-modes "$(COUPLED_TOP_MODES)" \
+	  --lane-modes "$(COUPLED_LANE_MODES)" --corners "$(COUPLED_CORNERS)" --table $(COUPLED)/table.txt || status=1; \
+	exit $$status
+
+# A SPEF with a coupling capacitor to an added net under one of the two nets only must not fold, nor a SPEF
+# without added nets, and flat timing must fail with one instance's coupled SPEF short of one net.
+COUPLED_BROKEN := $(COUPLED)/broken
+coupled-timing-top-broken: $(KIT_LIB)/.done $(COUPLED_INPUTS)
+	mkdir -p $(COUPLED_BROKEN)
+	! $(COUPLED_SPEF) fold tests/cases/coupled_timing/one_sided.spef $(COUPLED_BROKEN)/one_sided.spef > $(COUPLED_BROKEN)/one_sided.log 2>&1
+	grep "0 pF under added nets" $(COUPLED_BROKEN)/one_sided.log
+	! $(COUPLED_SPEF) fold $(COUPLED)/lane_base.spef $(COUPLED_BROKEN)/base.spef > $(COUPLED_BROKEN)/base.log 2>&1
+	grep "holds no net named" $(COUPLED_BROKEN)/base.log
+	index=$$(awk '{print $$1}' $(COUPLED)/worst_lane.txt); \
+	python3 tests/cases/flat_timing/make_bad_spef.py $(COUPLED)/lane_coupled_$$index.spef $(COUPLED_BROKEN)/dropped.spef || exit 1; \
+	pairs=$$(sed "s|$(COUPLED)/lane_coupled_$$index.spef|$(COUPLED_BROKEN)/dropped.spef|" $(COUPLED)/instance_spefs.txt); \
+	case "$$pairs" in *dropped.spef*) ;; *) echo "no instance takes the broken SPEF"; exit 1;; esac; \
+	! ( $(call coupled_top_run,SS,constraints/zdec/func.sdc,$(COUPLED)/top_coupled.spef,,$$pairs,$(COUPLED_BROKEN)/dropped) )
+	grep "^FAIL.*1 drivers with loads lack parasitics" $(COUPLED_BROKEN)/dropped/run.log
