@@ -16,7 +16,9 @@ Liberty carries the lane's insertion delay) and ``build/zdec_lane/final`` (DEF a
 committed files. No view is committed.
 
 The lane's LEF blocks the whole L on M1 and M2 and keeps the lane's own shapes on M3 to M6 as
-obstructions, so that a parent may route on the tracks that the lane leaves free there. The abstract writer
+obstructions, so that a parent may route on the tracks that the lane leaves free there. The lane's timing
+views leave out the coupling between its wires and a parent's wires there. For this top it is timed by
+``make coupled-timing-top``, which extracts each level with the other's wires as conductors. The abstract writer
 grows most of them by one spacing, but beside a via many keep the wire's own width. Each signal pin has a corridor to the notch edge, and carries the lane's own wire that joins it on
 its layer, with the lane's exact shapes round that wire. A grown obstruction against the inner end of a pin
 is an end-of-line fault to the router's checker. The lane's own vias are not in the abstract as cuts. Round

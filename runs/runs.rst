@@ -371,12 +371,34 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
      - 1 at the end of global route
      - 0 router violations; deck passes (492 windows in each of four draws)
      - die 239,113 um2, cell area 2,234 um2
+   * - L14
+     - ffacbcc
+     - lane
+     - GDS, sign-off (at 4872b6b): SIGNOFF PASS, 28 passed
+     - +53.3
+     - 0
+     - +17.6 (FF)
+     - 0
+     - 0 router violations; deck passes
+     - die 34,107 um2, 52.9% of the L, 51,746 cells synthesized
+   * - T23
+     - ffacbcc
+     - top, six lanes
+     - GDS; sign-off in parts: 26 passed, open placement, macros and goals (pending rows); routing, DRC
+       and LVS pass
+     - 0 (latch borrowing)
+     - 0
+     - +9.7 (FF)
+     - 1 at the end of global route
+     - 0 router violations; deck passes (492 windows)
+     - die 239,113 um2, cell area 2,305 um2, 10,690 cells synthesized
 
 L3 and L4 carry the same RTL: L3 is the routed and signed-off run of it. T2 is timed at SS with ideal
 clocks and placement parasitics.
 
 Records: ``trial_netlist.rst`` (L1, L2, T1 and the choice of ``LANES``), ``lane_signoff.rst`` (L3),
 ``top_placement.rst`` (T2, T3), ``top_route.rst`` (L5, T5, T6), ``top_closure.rst`` (L6, T8 and its trial
-folders), ``top_t9.rst`` (L7, T9), ``top_t10.rst`` (L8, T10 to T12), ``top_t13.rst`` (L9 to L11, T13 to T16),
-``top_t17.rst`` (T17 to T20, L12), ``top_t21.rst`` (L13, T21, T22), ``scan_wire.rst`` (the lane's
-scan-only wire, three trial attempts).
+folders), ``top_t9.rst`` (L7, T9), ``top_t10.rst`` (L8, T10 to T12), ``top_t13.rst`` (L9 to L11, T13 to
+T16), ``top_t17.rst`` (T17 to T20, L12), ``top_t21.rst`` (L13, T21, T22), ``top_t23.rst`` (L14, T23),
+``cycle_budget.rst`` (the lane's cycles a page on frames other than the reference page), ``scan_wire.rst``
+(the lane's scan-only wire, three trial attempts).
