@@ -792,9 +792,9 @@ about 37,500 cycles, and with tables of 9/8/9 in every compressed block (26 to 4
 
 The lane bench measures a lane fed at full rate with reference pages at 3,109 cycles a page in steady state
 and prints ``FIGURE page_cycles N``, which must not exceed 3,500. The figure holds for frames of up to about
-3.2 KB with at most about 2,040 literals and FSE tables of accuracy log 8 or less. The zstandard library
-writes the reference pages so at level 19, in 2.5 to 2.8 KB with tables of 6/6/6, and these take 2,942
-cycles a page. Other legal encodings of a page take longer, and the delays below add up (Lane cycle budget
+3.2 KB with at most about 2,040 literals and FSE tables of accuracy log 8 or less. At level 19 the zstandard
+library writes the reference pages in 2.5 to 2.8 KB with tables of 6/6/6, and these take 2,942 cycles a
+page. Other legal encodings of a page take longer, and the delays below add up (Lane cycle budget
 runs):
 
 - A table of log 9 adds its longer build. The reference page's literals and sequences take 4,117 to 4,439
