@@ -385,7 +385,7 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
      - ffacbcc
      - top, six lanes
      - GDS; sign-off in parts: 26 passed, open placement, macros and goals (pending rows); routing, DRC
-       and LVS pass
+       and LVS pass; DRC alone with seed 2 passes
      - 0 (latch borrowing)
      - 0
      - +9.7 (FF)
