@@ -53,6 +53,34 @@ def weakened_code(literals, steps):
     return encoder.HuffmanCode(lengths)
 
 
+def swapped_code(literals, lengths, wanted_bits):
+    """The complete code `lengths` (symbol: bits) with the lengths of two used symbols swapped, the more
+    frequent one taking the longer length, so that the literals take more bits, at most `wanted_bits` more
+    where a pair allows it. Returns the new lengths, or None where no swap adds bits."""
+    counts = {}
+    for byte in literals:
+        counts[byte] = counts.get(byte, 0) + 1
+    best = None
+    smallest = None
+    used = sorted(counts)
+    for first in used:
+        for second in used:
+            gain = (lengths[second] - lengths[first]) * (counts[first] - counts[second])
+            if lengths[first] >= lengths[second] or gain <= 0:
+                continue
+            if gain <= wanted_bits and (best is None or gain > best[0]):
+                best = (gain, first, second)
+            if smallest is None or gain < smallest[0]:
+                smallest = (gain, first, second)
+    chosen = best or smallest
+    if chosen is None:
+        return None
+    _, first, second = chosen
+    result = dict(lengths)
+    result[first], result[second] = lengths[second], lengths[first]
+    return result
+
+
 def coded_block(frame, code, literals, sequences, table_logs, weights_log):
     """A last compressed block whose four Huffman streams use the given code."""
     if code.last_symbol <= 128:
@@ -68,19 +96,42 @@ def coded_block(frame, code, literals, sequences, table_logs, weights_log):
 
 
 # PAGES OF ONE BLOCK
-def reference_plan(seed, literals=2000, count=400):
-    """Literals and sequences planned as gen_frames.py plans a reference page."""
+def reference_plan(seed, literals=2000, count=400, every_byte=False):
+    """Literals and sequences planned as gen_frames.py plans a reference page. With `every_byte`, the
+    literals use all 256 byte values."""
     rng = random.Random(seed)
-    span = 128 if seed % 3 == 0 else 256
-    alphabet = rng.sample(range(span), rng.randint(150, 240) if span == 256 else rng.randint(90, 120))
+    span = 128 if seed % 3 == 0 and not every_byte else 256
+    if every_byte:
+        alphabet = rng.sample(range(256), 256)
+    else:
+        alphabet = rng.sample(range(span), rng.randint(150, 240) if span == 256 else rng.randint(90, 120))
     data = frames.literal_bytes(rng, literals, alphabet, rng.uniform(0.4, 0.6))
+    if every_byte:
+        missing = sorted(set(range(256)) - set(data))
+        changed = bytearray(data)
+        for position, value in zip(rng.sample(range(literals), len(missing)), missing):
+            changed[position] = value
+        data = bytes(changed)
     sequences = frames.plan_sequences(rng, count, literals, PAGE_BYTES - literals)
     return data, sequences
 
 
-def huffman_frame(seed, table_logs=AUTO, target=None, literals=2000):
+def huffman_frame(seed, table_logs=AUTO, target=None, literals=2000, every_byte=False):
     """A reference plan whose code is weakened until the frame has at least `target` bytes."""
-    data, sequences = reference_plan(seed, literals)
+    data, sequences = reference_plan(seed, literals, every_byte=every_byte)
+    if every_byte:
+        # Every symbol is used, so no code space is left for a longer code: swap lengths instead.
+        counts = {byte: data.count(byte) for byte in set(data)}
+        lengths = encoder.code_lengths(counts, model.HUFFMAN_MAX_BITS)
+        while True:
+            frame = encoder.FrameEncoder()
+            coded_block(frame, encoder.HuffmanCode(lengths), data, sequences, table_logs, 5 + seed % 2)
+            size = len(frame.finish())
+            if target is None or size >= target:
+                return frame
+            lengths = swapped_code(data, lengths, max(8, (target - size) * 4))
+            if lengths is None:
+                raise SystemExit("seed %d: no swap of code lengths gives a frame of %d bytes" % (seed, target))
     steps = 0
     while True:
         frame = encoder.FrameEncoder()
@@ -162,6 +213,12 @@ def case(first_seed, build, note):
     return result
 
 
+def copies(seed, build, note):
+    """One frame sent FRAMES_A_CASE times, so that the figure is that frame's own steady state."""
+    made = frames.finished(build(seed), "%s, seed %d" % (note, seed))
+    return [made] * FRAMES_A_CASE
+
+
 CASES = [
     # Huffman literals whose code is weakened to a frame size, with the reference page's tables
     ("budget_huff32", lambda: case(11200, lambda seed: huffman_frame(seed, target=3200),
@@ -185,6 +242,39 @@ CASES = [
                                     "reference plan, raw literals, match-length log 9")),
     ("budget_t989", lambda: case(12100, lambda seed: huffman_frame(seed, (9, 8, 9)),
                                  "reference plan, tables 9/8/9")),
+    # Tables of log 8 or less: three of log 8, and two of log 8 in each order
+    ("budget_t888", lambda: case(12200, lambda seed: huffman_frame(seed, (8, 8, 8)),
+                                 "reference plan, tables 8/8/8")),
+    ("budget_t887", lambda: case(12300, lambda seed: huffman_frame(seed, (8, 8, 7)),
+                                 "reference plan, tables 8/8/7")),
+    ("budget_t788", lambda: case(12400, lambda seed: huffman_frame(seed, (7, 8, 8)),
+                                 "reference plan, tables 7/8/8")),
+    ("budget_t878", lambda: case(12500, lambda seed: huffman_frame(seed, (8, 7, 8)),
+                                 "reference plan, tables 8/7/8")),
+    # The edges of the stated scope together: 3.1 KB, 2,040 literals, two tables of log 8
+    ("budget_huff31", lambda: case(11100, lambda seed: huffman_frame(seed, target=3100),
+                                   "reference plan, weakened code, 3.1 KB")),
+    ("budget_huff31_887", lambda: case(11150, lambda seed: huffman_frame(seed, (8, 8, 7), 3100, 2040),
+                                       "reference plan with 2040 literals, weakened code, 3.1 KB, tables 8/8/7")),
+    ("budget_huff315_887", lambda: case(11170, lambda seed: huffman_frame(seed, (8, 8, 7), 3150, 2040),
+                                        "reference plan with 2040 literals, weakened code, 3.15 KB, tables 8/8/7")),
+    ("budget_huff32_887", lambda: case(11220, lambda seed: huffman_frame(seed, (8, 8, 7), 3200),
+                                       "reference plan, weakened code, 3.2 KB, tables 8/8/7")),
+    # One frame repeated, its literals over all 256 byte values under the optimal code
+    ("budget_one888a", lambda: copies(16000, lambda seed: huffman_frame(seed, (8, 8, 8), every_byte=True),
+                                      "every byte value, tables 8/8/8")),
+    ("budget_one888b", lambda: copies(16001, lambda seed: huffman_frame(seed, (8, 8, 8), every_byte=True),
+                                      "every byte value, tables 8/8/8")),
+    ("budget_one887", lambda: copies(16100, lambda seed: huffman_frame(seed, (8, 8, 7), every_byte=True),
+                                     "every byte value, tables 8/8/7")),
+    ("budget_one788", lambda: copies(16200, lambda seed: huffman_frame(seed, (7, 8, 8), every_byte=True),
+                                     "every byte value, tables 7/8/8")),
+    ("budget_one878", lambda: copies(16300, lambda seed: huffman_frame(seed, (8, 7, 8), every_byte=True),
+                                     "every byte value, tables 8/7/8")),
+    ("budget_one887_31", lambda: copies(16400, lambda seed: huffman_frame(seed, (8, 8, 7), 3100, 2040, True),
+                                        "every byte value, 2040 literals, weakened code, 3.1 KB, tables 8/8/7")),
+    ("budget_one887_315", lambda: copies(16500, lambda seed: huffman_frame(seed, (8, 8, 7), 3150, 2040, True),
+                                         "every byte value, 2040 literals, weakened code, 3.15 KB, tables 8/8/7")),
     # The reference pages as the zstandard package writes them
     ("budget_zstd19", lambda: case(1000, lambda seed: library_frame(seed, 19), "reference page, zstandard level 19")),
     ("budget_zstd3", lambda: case(1000, lambda seed: library_frame(seed, 3), "reference page, zstandard level 3")),
