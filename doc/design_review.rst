@@ -206,9 +206,10 @@ specification. None of these changes has had a review of its own.
        plan keeps these layers to the lane over its L, with the top's east-west wiring in the spine.
      - With the L blocked in the lane's abstract, global route left 6,600 to 13,100 overflowing edges across
        the lanes' arms, and the plan's count of about 300 spine wires against 641 raw tracks left out the
-       track adjustment, the supply vias and the pockets' own wiring. This is open. The coupling between
-       the top's wires and the lane's is in neither level's extraction.
-     - top route record (T5), sign-off routing and DRC on the merged GDS
+       track adjustment, the supply vias and the pockets' own wiring. This is open. Each level's sign-off
+       extraction reads the other's metal as an obstruction.
+     - top route record (T5), sign-off routing and DRC on the merged GDS, ``make coupled-timing-top`` for
+       the coupling between the top's wires and the lanes' wires, with every neighbour quiet
    * - The top's core clock runs on a trunk of its own along the spine, with a short branch to the lanes'
        clk pins and a longer one to each pocket's registers.
      - The tree builder's tree crossed the lanes and came out up to 230 ps later at global route than it

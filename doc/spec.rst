@@ -791,19 +791,21 @@ about 37,500 cycles, and with tables of 9/8/9 in every compressed block (26 to 4
 (Lane cycle budget runs).
 
 The lane bench measures a lane fed at full rate with reference pages at 3,109 cycles a page in steady state
-and prints ``FIGURE page_cycles N``, which must not exceed 3,500. The figure holds for frames of up to about
-3.2 KB with at most about 2,040 literals and FSE tables of accuracy log 8 or less. At level 19 the zstandard
-library writes the reference pages in 2.5 to 2.8 KB with tables of 6/6/6, and these take 2,942 cycles a
-page. Other legal encodings of a page take longer, and the delays below add up (Lane cycle budget
-runs):
+and prints ``FIGURE page_cycles N``, which must not exceed 3,500. The figure holds for frames that load beside
+the previous frame's sequence section (below), up to about 3.1 KB after a reference page, with at most about
+2,040 literals and FSE tables of accuracy log 8 or less, at most two of them of log 8. Such frames took at
+most 3,385 cycles a page in the runs. Tables of 8/8/8 took 3,461 to 3,498, at the figure's edge, and lie
+outside the scope. At level 19 the zstandard library writes the reference pages in 2.5 to 2.8 KB with tables
+of 6/6/6, and these take 2,942 cycles a page. Other legal encodings of a page take longer, and the delays
+below add up (Lane cycle budget runs):
 
 - A table of log 9 adds its longer build. The reference page's literals and sequences take 4,117 to 4,439
   cycles a page as raw literals with one table of log 9, and 6,231 as Huffman literals with tables of
   9/8/9.
 - A frame loads beside the previous frame's sequence section only while both fit the frame ring's 4,080
-  bytes, up to about 3.2 KB beside the reference page's section of 0.85 KB. A larger frame waits for that
-  section's decode. Frames of 3.25 to 3.6 KB take 5,604 to 5,701 cycles a page, and 9,146 with tables of
-  9/8/9.
+  bytes. Frames of 3,200 to 3,203 bytes still fit beside sections of 0.84 to 0.88 KB. A larger frame waits
+  for that section's decode. Frames of 3.25 to 3.6 KB take 5,604 to 5,701 cycles a page, and 9,146 with
+  tables of 9/8/9.
 - A frame of more than about 2,040 literals can reserve its literals only once the previous frame's copy
   has freed room in the 4 KB literal ring. Pages of 2,100 literals take 4,459 cycles. The library writes
   the reference pages at level 3 with about 2,400 literals and 300 sequences, and at level 1 with about
@@ -942,8 +944,9 @@ Top floorplan
   wiring as estimated above. The top's router therefore uses the tracks that the lane leaves free on M3 to
   M6 over the lanes, between the lane's own shapes. On M1 and M2, where it needs about 1 mm of wire over
   the lanes, the L stays blocked. This departs from the plan (see the design review).
-- Each level is extracted with the other's metal as an obstruction, not as conductors, so the coupling
-  between the top's wires and the lane's wires over the lanes is in no timing run. This is an open item.
+- The sign-off extraction of each level reads the other's metal as an obstruction.
+  ``make coupled-timing-top`` times the coupling between the top's wires and the lanes' wires over the
+  lanes, with every neighbour quiet. This is an open item.
 - The hardened lane is a rectangle to the placer and to sign-off. Where a check reads the lane by its
   bounding box, the project's own check that no top instance overlaps the lane's L stands in.
 

@@ -5,7 +5,9 @@ The lane bench's ``workload`` run measures the cycles a page on reference pages 
 on legal frames of other kinds, fed at full rate, to find for which frames the budget of 3,500 cycles a page
 holds. The runs used the RTL and lane bench of commit 7dcac84. The same runs on commit ffacbcc, which adds
 the TAP's update on the falling edge of ``tck`` and the bound on a raw last block over 4,080 bytes, gave the
-same figure for every case.
+same figure for every case. The cases with tables of two or three logs of 8, the frames of 3.1 to 3.2 KB with
+tables of 8/8/7, the ``huff31`` case and the one-frame cases ran on the RTL and lane bench of commit 3de7966,
+which are those of 4872b6b; ``workload`` and ``budget_huff32`` gave the same figures there as before.
 
 Frames
 ------
@@ -20,6 +22,8 @@ plans for a seed. The kinds of frame are:
   at a time on the most frequent symbols, until the frame reaches a set size (a weakened code)
 - a reference plan with raw literals, or with FSE tables of a set accuracy log in place of those that the
   encoder chooses (8/7/7)
+- one frame sent ten times, its literals over all 256 byte values under the optimal code (or, to reach a
+  set size, a complete code with the lengths of frequent and rare symbols swapped), with set table logs
 - a reference plan with 2,040 or 2,100 literals
 - the reference pages as the ``zstandard`` library writes them at levels 19, 3 and 1
 - pages of 324 blocks, a raw block first and then 99 compressed blocks with raw literals, one or two
@@ -98,6 +102,62 @@ page ends after the fourth page. The last column gives the smallest and largest 
      - 9/8/9
      - 6,231
      - 6,208 to 6,254
+   * - ``budget_t888``
+     - reference plan
+     - 2,543 to 2,866
+     - 2,000, 400
+     - 8/8/8
+     - 3,461
+     - 3,389 to 3,573
+   * - ``budget_t887``
+     - reference plan
+     - 2,522 to 2,832
+     - 2,000, 400
+     - 8/8/7
+     - 3,255
+     - 3,096 to 3,552
+   * - ``budget_t788``
+     - reference plan
+     - 2,504 to 2,794
+     - 2,000, 400
+     - 7/8/8
+     - 3,246
+     - 3,070 to 3,557
+   * - ``budget_t878``
+     - reference plan
+     - 2,503 to 2,826
+     - 2,000, 400
+     - 8/7/8
+     - 3,215
+     - 3,010 to 3,589
+   * - ``budget_huff31``
+     - weakened code
+     - 3,100 to 3,106
+     - 2,000, 400
+     - 8/7/7, 8/7/8
+     - 3,224
+     - 2,786 to 3,911
+   * - ``budget_huff31_887``
+     - weakened code
+     - 3,100 to 3,114
+     - 2,040, 400
+     - 8/8/7
+     - 3,360
+     - 3,059 to 3,759
+   * - ``budget_huff315_887``
+     - weakened code
+     - 3,150 to 3,155
+     - 2,040, 400
+     - 8/8/7
+     - 3,385
+     - 3,065 to 3,808
+   * - ``budget_huff32_887``
+     - weakened code
+     - 3,200 to 3,203
+     - 2,000, 400
+     - 8/8/7
+     - 3,377
+     - 3,100 to 3,744
    * - ``budget_huff325``
      - weakened code
      - 3,250 to 3,252
@@ -155,6 +215,69 @@ page ends after the fourth page. The last column gives the smallest and largest 
      - 502,735
      - 502,553 to 502,882
 
+The one-frame cases send one frame with literals over all 256 byte values ten times, so that the figure is
+that frame's own steady state. The spacing of its pages still alternates, since each frame's load overlaps
+a different part of the previous frame's decode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Bytes
+     - Literals, sequences
+     - Tables
+     - Cycles a page
+     - Spacing
+   * - ``budget_one888a``
+     - 2,892
+     - 2,000, 400
+     - 8/8/8
+     - 3,471
+     - 3,425 to 3,517
+   * - ``budget_one888b``
+     - 2,890
+     - 2,000, 400
+     - 8/8/8
+     - 3,498
+     - 3,420 to 3,576
+   * - ``budget_one887``
+     - 2,849
+     - 2,000, 400
+     - 8/8/7
+     - 3,301
+     - 3,088 to 3,514
+   * - ``budget_one788``
+     - 2,839
+     - 2,000, 400
+     - 7/8/8
+     - 3,295
+     - 3,096 to 3,494
+   * - ``budget_one878``
+     - 2,868
+     - 2,000, 400
+     - 8/7/8
+     - 3,260
+     - 3,064 to 3,455
+   * - ``budget_one887_31``
+     - 3,100
+     - 2,040, 400
+     - 8/8/7
+     - 3,338
+     - 3,185 to 3,491
+   * - ``budget_one887_315``
+     - 3,150
+     - 2,040, 400
+     - 8/8/7
+     - 3,358
+     - 3,205 to 3,510
+
+The specification's scope is frames that load beside the previous frame's sequence section, up to about
+3.1 KB after a reference page, with at most about 2,040 literals and tables of log 8 or less, at most two of
+them of log 8. The cases inside it took at most 3,385 cycles a page (``budget_huff315_887``). Tables of
+8/8/8 took 3,461 to 3,498, within 40 cycles of the figure, with single spacings up to 3,576, so they lie
+outside the scope. Single spacings over 3,500 inside the scope do not break the figure, which is a mean over
+the pages after the fourth.
+
 Three limits set the budget, and their delays add:
 
 - A table of log 9 takes longer to build (specification, Cycle budget). With raw literals one such table
@@ -189,6 +312,10 @@ given), because a page of small blocks takes far longer than the bench's stall l
 Each case ran from the export's root with the ``workload`` run's command line, ``+test=budget
 +case=NAME`` in place of ``+test=workload``. ``budget`` on the ``workload`` case printed 3,109, as the
 ``workload`` run does. Every run ended with ``BENCH PASS``, every page equal to the model's.
+
+The cases run on commit 3de7966 used the lane bench as it stands, with its own ``budget`` run, built from
+the build command line of that commit's lane sign-off bench without the probe file, and ran from the work
+tree with the same run command line.
 
 We did not run the top bench on these frames, so the dispatcher's part and the rate of six lanes on them
 are not measured, and we made no run on the gate-level netlist.
