@@ -107,6 +107,9 @@ and no marker that both of its passes find.
 DRC alone with another draw of windows (``--only drc --seed 2``, each in its own folder) passed on T23
 (492 windows, 2,651 s at ``-j 8``) and on L14 (73 of 361 windows, 1,005 s at ``-j 3``).
 
+Placement and macros were read again on 2026-12-26 (``--only placement,macros``, signoff 1.6d) and gave
+the same 4,982 and 124,108 overlaps of top cells and fill with the lanes' rectangles, 127 s in all.
+
 Flat timing (``make flat-timing-top``, the sign-off run's netlists and SPEFs) passes in all five modes at
 SS and FF: setup 0 ps with latch borrowing and +25.5 ps at flip-flops at SS, hold +36.1 ps at SS and +9.7
 ps at FF (+16.0 and +4.9 ps on T22). The own checks of ``make signoff`` pass on L14 and T23 with their
