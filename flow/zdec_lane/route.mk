@@ -16,10 +16,13 @@ lane-grt-image: $(LANE_ROUTED)/global_route.png
 lane-route-image: $(LANE_FINAL)/zdec_lane.png
 
 # GDS
-# The fakeram macros have no layout, so their cells stay empty in the merge (GDS_ALLOW_EMPTY).
-$(LANE_FINAL)/zdec_lane.gds: $(LANE_FINAL)/zdec_lane.def
+# The fakeram macros have no layout, so their cells stay empty in the merge (GDS_ALLOW_EMPTY). The stream's
+# dates are fixed, so that a rebuild from unchanged inputs gives the same bytes.
+$(LANE_FINAL)/zdec_lane.gds: $(LANE_FINAL)/zdec_lane.def scripts/gds_stamp.py
 	$(MAKE) -f $(FLOW_HOME)/Makefile $(LANE_ORFS_WORK) do-gds
-	cp $(LANE_RESULTS)/6_final.gds $@
+	cp $(LANE_RESULTS)/6_final.gds $@.tmp
+	python3 scripts/gds_stamp.py $@.tmp
+	mv $@.tmp $@
 
 # PICTURES
 # Supply wires are left out of the picture's copy of the DEF, so that the cells and the routing show.
