@@ -47,9 +47,11 @@ $(TOP_FINAL)/zdec.def: $(TOP_RESULTS)/5_route.odb flow/zdec/route_final.tcl flow
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/6_final.def $@
 
-$(TOP_FINAL)/zdec.gds: $(TOP_FINAL)/zdec.def $(LANE_FINAL)/zdec_lane.gds
+$(TOP_FINAL)/zdec.gds: $(TOP_FINAL)/zdec.def $(LANE_FINAL)/zdec_lane.gds scripts/gds_stamp.py
 	$(TOP_ORFS) LANE_GDS=$(abspath $(LANE_FINAL))/zdec_lane.gds do-gds
-	cp $(TOP_RESULTS)/6_final.gds $@
+	cp $(TOP_RESULTS)/6_final.gds $@.tmp
+	python3 scripts/gds_stamp.py $@.tmp
+	mv $@.tmp $@
 
 # TOP VIEWS
 # One laypnr session for the abstract and one for each corner's timing view, from the routed top.
