@@ -13,7 +13,8 @@ a session of its own from an SDC without driving cells and with the routed tree 
 Liberty carries the lane's insertion delay) and ``build/zdec_lane/final`` (DEF and GDS). The top is built by
 ``make top-gds`` into ``build/zdec/final``, and its LEF abstract and Liberty by ``make top-views`` into
 ``build/zdec/views``, under the same rules as the lane's. The Makefile rebuilds every view from the
-committed files. No view is committed.
+committed files. No view is committed. Both GDS streams carry the fixed date of 1 January 2000 in place of
+the time of writing, so a rebuild from the same commit gives the same bytes.
 
 The lane's LEF blocks the whole L on M1 and M2 and keeps the lane's own shapes on M3 to M6 as
 obstructions, so that a parent may route on the tracks that the lane leaves free there. The lane's timing
