@@ -21,16 +21,21 @@ endef
 $(BUILD)/zdec_lane/rtl.md5: $(LANE_RTL) $(LANE_SDC) tools/synth.tcl FORCE ; $(content_stamp)
 $(BUILD)/zdec/rtl.md5: $(TOP_RTL) $(TOP_SDC) tools/synth.tcl FORCE ; $(content_stamp)
 $(BUILD)/zdec_lane/floorplan.md5: flow/zdec_lane/config.mk flow/zdec_lane/*.tcl flow/common/*.tcl FORCE ; $(content_stamp)
+# $(call stamped,FILES) names a stamp for each file, so that a rule on the stamps is redone when a file's
+# content changes and not when a checkout gives it a new date.
+STAMPS = $(BUILD)/stamps
+stamped = $(patsubst %,$(STAMPS)/%.md5,$(1))
+$(STAMPS)/%.md5: % FORCE ; $(content_stamp)
 
 # FLOW CONSTRAINTS
 # The flow copies its SDC elsewhere, so it gets the mode's setting and the shared file in one piece.
-$(BUILD)/zdec_lane/flow.sdc: constraints/zdec_lane/lane.sdc
+$(BUILD)/zdec_lane/flow.sdc: $(call stamped,constraints/zdec_lane/lane.sdc)
 	mkdir -p $(@D)
-	(echo "set lane_mode flow"; cat $<) > $@
+	(echo "set lane_mode flow"; cat constraints/zdec_lane/lane.sdc) > $@
 
-$(BUILD)/zdec/flow.sdc: constraints/zdec/zdec.sdc
+$(BUILD)/zdec/flow.sdc: $(call stamped,constraints/zdec/zdec.sdc)
 	mkdir -p $(@D)
-	(echo "set top_mode flow"; cat $<) > $@
+	(echo "set top_mode flow"; cat constraints/zdec/zdec.sdc) > $@
 
 # TEST FRAMES
 cases:

@@ -21,9 +21,9 @@ BREAK_RUNS := $(foreach model,$(MODELS),$(foreach pair,$($(model)_BREAKS),$(mode
 model: $(MODELS:%=$(MODEL_DIR)/%.pass) $(BREAK_RUNS:%=$(MODEL_DIR)/%.fail)
 
 # MODELS AS WRITTEN
-$(MODEL_DIR)/%.c: murphi/%.m
+$(MODELS:%=$(MODEL_DIR)/%.c): $(MODEL_DIR)/%.c: $(STAMPS)/murphi/%.m.md5
 	mkdir -p $(MODEL_DIR)
-	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ $<
+	$(RUMUR) --threads $(MODEL_THREADS) --deadlock-detection stuck --output $@ murphi/$*.m
 
 $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.c
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_DIR)/$* $< -lpthread
@@ -34,9 +34,9 @@ $(MODEL_DIR)/%.pass: $(MODEL_DIR)/%.c
 # MODELS WITH ONE RULE OFF
 # A single thread gives the shortest counterexample.
 define break_run
-$(MODEL_DIR)/$(1)-no-$(2).m: murphi/$(1).m
+$(MODEL_DIR)/$(1)-no-$(2).m: $(call stamped,murphi/$(1).m)
 	mkdir -p $(MODEL_DIR)
-	sed 's/^  $(2): true;/  $(2): false;/' $$< > $$@
+	sed 's/^  $(2): true;/  $(2): false;/' murphi/$(1).m > $$@
 	grep -q '^  $(2): false;' $$@
 
 $(MODEL_DIR)/$(1)-no-$(2).fail: $(MODEL_DIR)/$(1)-no-$(2).m

@@ -14,7 +14,8 @@ top-views: $(TOP_VIEWS)/zdec.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)
 top-grt-image: $(TOP_ROUTED)/global_route.png
 
 # FAST BAR VIEW
-$(TOP_WORK)/cover/fast/zdec_lane_bar.lib: $(LANE_VIEWS)/zdec_lane.lef $(LANE_VIEWS)/zdec_lane_fast.lib flow/zdec/lane_cover.py
+$(TOP_WORK)/cover/fast/zdec_lane_bar.lib: $(LANE_VIEWS)/zdec_lane.lef $(LANE_VIEWS)/zdec_lane_fast.lib \
+  $(call stamped,flow/zdec/lane_cover.py)
 	mkdir -p $(@D)
 	python3 flow/zdec/lane_cover.py --lef $(LANE_VIEWS)/zdec_lane.lef --notch $(LANE_VIEWS)/zdec_lane.notch \
 	  --lib $(LANE_VIEWS)/zdec_lane_fast.lib --out-lef $(@D)/zdec_lane_cover.lef --out-lib $@
@@ -41,7 +42,7 @@ check-floorplan-top: $(TOP_FINAL)/zdec.def
 
 # PICTURE
 # Supply wires are left out of the picture's copy of the DEF, so that the cells show.
-$(TOP_ROUTED)/global_route.png: $(TOP_ROUTED)/global_route.def scripts/layout_image.tcl
+$(TOP_ROUTED)/global_route.png: $(TOP_ROUTED)/global_route.def $(call stamped,scripts/layout_image.tcl)
 	awk '/^SPECIALNETS/,/^END SPECIALNETS/ {next} {print}' $< > $(basename $@)_picture.def
 	QT_QPA_PLATFORM=offscreen DEF_FILE=$(basename $@)_picture.def IMAGE_FILE=$@ \
 	  EXTRA_LEFS=$(LANE_VIEWS)/zdec_lane.lef openroad -exit scripts/layout_image.tcl > $(basename $@)_picture.log 2>&1

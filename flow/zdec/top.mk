@@ -49,9 +49,9 @@ endif
 
 # FLOW CONSTRAINTS
 ifneq ($(TOP_WORK),$(BUILD)/zdec)
-$(TOP_WORK)/flow.sdc: constraints/zdec/zdec.sdc
+$(TOP_WORK)/flow.sdc: $(call stamped,constraints/zdec/zdec.sdc)
 	mkdir -p $(@D)
-	(echo "set top_mode flow"; cat $<) > $@
+	(echo "set top_mode flow"; cat constraints/zdec/zdec.sdc) > $@
 endif
 
 # LIBRARIES FOR THE TOP
@@ -62,7 +62,8 @@ $(TOP_WORK)/lib/.done: $(KIT_LIB)/.done $(LANE_VIEWS)/zdec_lane_slow.lib
 	touch $@
 
 # LANE COVERS FOR PLACEMENT
-$(TOP_WORK)/cover/zdec_lane_cover.lef $(TOP_WORK)/cover/zdec_lane_bar.lib &: $(LANE_VIEWS)/zdec_lane.lef $(LANE_VIEWS)/zdec_lane_slow.lib flow/zdec/lane_cover.py
+$(TOP_WORK)/cover/zdec_lane_cover.lef $(TOP_WORK)/cover/zdec_lane_bar.lib &: $(LANE_VIEWS)/zdec_lane.lef $(LANE_VIEWS)/zdec_lane_slow.lib \
+  $(call stamped,flow/zdec/lane_cover.py)
 	mkdir -p $(@D)
 	python3 flow/zdec/lane_cover.py --lef $(LANE_VIEWS)/zdec_lane.lef --notch $(LANE_VIEWS)/zdec_lane.notch \
 	  --lib $(LANE_VIEWS)/zdec_lane_slow.lib --out-lef $(TOP_WORK)/cover/zdec_lane_cover.lef \

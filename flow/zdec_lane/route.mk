@@ -18,7 +18,7 @@ lane-route-image: $(LANE_FINAL)/zdec_lane.png
 # GDS
 # The fakeram macros have no layout, so their cells stay empty in the merge (GDS_ALLOW_EMPTY). The stream's
 # dates are fixed, so that a rebuild from unchanged inputs gives the same bytes.
-$(LANE_FINAL)/zdec_lane.gds: $(LANE_FINAL)/zdec_lane.def scripts/gds_stamp.py
+$(LANE_FINAL)/zdec_lane.gds: $(LANE_FINAL)/zdec_lane.def $(call stamped,scripts/gds_stamp.py)
 	$(MAKE) -f $(FLOW_HOME)/Makefile $(LANE_ORFS_WORK) do-gds
 	cp $(LANE_RESULTS)/6_final.gds $@.tmp
 	python3 scripts/gds_stamp.py $@.tmp
@@ -32,10 +32,10 @@ define layout_picture
 	  openroad -exit scripts/layout_image.tcl > $(basename $@)_picture.log 2>&1
 endef
 
-$(LANE_ROUTED)/global_route.png: $(LANE_ROUTED)/global_route.def scripts/layout_image.tcl
+$(LANE_ROUTED)/global_route.png: $(LANE_ROUTED)/global_route.def $(call stamped,scripts/layout_image.tcl)
 	$(layout_picture)
 
-$(LANE_FINAL)/zdec_lane.png: $(LANE_FINAL)/zdec_lane.def scripts/layout_image.tcl
+$(LANE_FINAL)/zdec_lane.png: $(LANE_FINAL)/zdec_lane.def $(call stamped,scripts/layout_image.tcl)
 	$(layout_picture)
 
 include tools/lane_route_tools.mk
