@@ -8,19 +8,19 @@ LANE_CTS_ARGS = -max_skew 30 -max_slew 60
 LANE_STAGE = $(LANE_ORFS) DESIGN_CONFIG=$(LANE_CONFIG)
 
 $(LANE_RESULTS)/4_cts.odb: $(BUILD)/zdec_lane/place/zdec_lane.def $(BUILD)/zdec_lane/flow.sdc \
-    flow/zdec_lane/cts.tcl flow/zdec_lane/cts_repair.tcl flow/zdec_lane/stage_report.tcl
+    $(call stamped,flow/zdec_lane/cts.tcl flow/zdec_lane/cts_repair.tcl flow/zdec_lane/stage_report.tcl)
 	$(LANE_STAGE) CTS_ARGS="$(LANE_CTS_ARGS)" do-cts
 
 # ROUTING
-$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb flow/zdec_lane/route_pins.tcl flow/zdec_lane/route_global.tcl
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(call stamped,flow/zdec_lane/route_pins.tcl flow/zdec_lane/route_global.tcl)
 	$(LANE_STAGE) do-grt
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb flow/zdec_lane/route_detail.tcl flow/zdec_lane/notch.tcl
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb $(call stamped,flow/zdec_lane/route_detail.tcl flow/zdec_lane/notch.tcl)
 	$(LANE_STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # FINAL REPORT AND DEF
 # The final report extracts the routed lane and writes its DEF, netlist and SPEF.
-$(LANE_FINAL)/zdec_lane.def: $(LANE_RESULTS)/5_route.odb flow/zdec_lane/route_final.tcl
+$(LANE_FINAL)/zdec_lane.def: $(LANE_RESULTS)/5_route.odb $(call stamped,flow/zdec_lane/route_final.tcl)
 	$(LANE_STAGE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	mkdir -p $(@D)
 	cp $(LANE_RESULTS)/6_final.def $@
