@@ -885,17 +885,11 @@ Sizes
 ~~~~~
 
 The macros of a lane take 7,374 um2: four 256x128 of 16.72 x 84 um, two 256x64 of 16.72 x 42 um and one
-256x32 of 8.36 x 42 um. The plan put the lane's logic at 24,000 instances. The first complete lane
-synthesis gave about 55,500 cells with 11,243 registers and 14,991 um2 in all, macros included, and
-placement gives about 62,000 instances. At the 53% utilization target over the L, 14,991 um2 needs an L of
-about 28,300 um2. An L whose notch is a third of its width and depth covers 8/9 of its bounding box, so the
-synthesized lane alone would fit a box of about 178 um. Placement adds scan flops, buffers and tap cells, and
-we first set the box at 192.78 um square with a 64.26 um notch, which gave 50.6% over the L at placement.
-The lane shrank in later RTL (51,455 cells at synthesis), and that box came to 48.3% (run L12). The box is
-now 184.68 um square with a 61.56 um notch, which gives 52.7% over the L at placement (run L13). The side
-is a multiple of 0.81 um, so that the notch corner lies on the site and row grid.
+256x32 of 8.36 x 42 um. The plan put the lane's logic at 24,000 instances; the lane synthesizes to 51,746
+cells (L14). The lane's box is 184.68 um square with a 61.56 um notch, a third of its side, so the L covers
+8/9 of the box, and the lane fills 52.9% of the L at placement (L14), against the 53% target. The side is a multiple of 0.81 um, so that the notch corner lies on the site and row grid.
 
-The top with its lanes as black boxes synthesizes to 10,037 cells, against the planned 15,000. It is two
+The top with its lanes as black boxes synthesizes to 10,690 cells (T23), against the planned 15,000. It is two
 rows of three lanes with 10 um plain channels between lanes, the upper row mirrored. Three boxes of 184.68
 um and two channels give 574.0 um, and two rows with the 10 um spine channel give 379.4 um, so with a
 margin of 10.944 um on every side the die is 595.928 x 401.248 um (0.24 mm2). Each of the three pockets is
@@ -953,11 +947,11 @@ Top floorplan
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
 
-Each lane has its own clock tree from its ``clk`` pin on the notch edge, with an insertion delay of about
-357 to 383 ps at SS and 197 to 205 ps at FF at its latest register, in the lane's timing views (L13). Built by the tree builder across the die, the
-top's tree came out up to 230 ps later at global route than it had estimated, because its wires must go
-round the lanes. Both clocks of the core family therefore run on trunks of their own, made of one buffer
-(BUFx12f) and placed from the floorplan:
+Each lane has its own clock tree from its ``clk`` pin on the notch edge. In the lane's timing views (L14)
+the latest register sees a rising clock edge 339 to 366 ps after the pin at SS and 185 to 202 ps at FF,
+for transitions of 0 to 80 ps at the pin. A tree that the tree builder builds across the die must go round
+the lanes and came out up to 230 ps later at global route than it had estimated, so both clocks of the
+core family run on trunks of their own, made of one buffer (BUFx12f) and placed from the floorplan:
 
 - ``clk`` climbs from its pin at the south centre up the channel to the spine on four buffers (the riser)
   and runs along the spine to each pocket on two branches. The lane branch has two buffers to the x of the
@@ -970,45 +964,22 @@ round the lanes. Both clocks of the core family therefore run on trunks of their
 The register branch stands in for the lane's insertion delay. Port budgets count from the mean clock
 arrival over all registers, and in flat timing that mean is set by the lanes' registers, so the top's
 registers must see the clock when the lanes' registers do. A trunk stage adds about 24 ps at SS and 13 ps
-at FF where the stages are spread over the spine. Fifteen stages put the top's registers 21 ps (SS) and
-6 ps (FF) after the mean over all registers, and fourteen were used with the lane in its first box
-(L12). The lane in its present box has registers that see the clock up to about 30 ps sooner, and with
-fourteen stages the stream inputs missed hold by 0.8 ps at SS in flat timing, so thirteen are used.
+at FF where the stages are spread over the spine. The register branch has thirteen stages; with fourteen,
+the stream inputs missed hold by 0.8 ps at SS in flat timing.
 
 ``axil_clk`` is a generated clock of ``clk`` and its paths to and from ``clk`` are timed as synchronous,
 so its registers must meet the core clock's registers in the middle pocket. With the same number of
 stages they came 100 ps (SS) and 61 ps (FF) early, because the core clock's riser drives six branches
 over the spine and the tree builder's tree below its middle tap is about 65 ps longer, that pocket's
-registers reaching down the riser to the south pins. The four extra stages stand close together and add less than the
-spread stages, and a gap remains (table below).
+registers reaching down the riser to the south pins. The four extra stages stand close together and add
+less than the spread stages, and a gap remains (below).
 
 The tree builder fills a leaf with at most 40 registers. With its default of 64, two leaves in the west
 pocket drove 63 and 64 registers with 41 fF and gave 62.3 ps of clock slew at TT, over the 60 ps limit.
 
-Mean clock arrival at the registers of the routed top T20 (fourteen stages, lane L12), from sign-off
-timing with extracted parasitics (ps, midway between early and late):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Registers
-     - SS
-     - FF
-   * - ``clk``, west pocket (796)
-     - 659
-     - 379
-   * - ``clk``, middle pocket (625)
-     - 676
-     - 385
-   * - ``clk``, east pocket (819)
-     - 643
-     - 370
-   * - ``axil_clk``, middle pocket (396)
-     - 644
-     - 359
-   * - ``clk``, all registers of the flat design, lanes included
-     - 652
-     - 379
+On T23 the sign-off clock check takes the mean clock arrival as 629 ps for ``clk`` and 616 ps for
+``axil_clk`` at SS (360 and 343 ps at FF). Every port register of ``clk`` lies within 47 ps of its clock's
+mean at SS (limit 62.5 ps), and every one of ``axil_clk`` within 11 ps (limit 125 ps).
 
 Power
 ~~~~~
@@ -1019,10 +990,11 @@ Power
   have 0.4 ohm a square and straps of at most 2 um, so both layers are filled with 2 um straps at a 3 um
   pitch, VDD and VSS in turn (67% of each layer), and each bump's 16 um pad lands on two or three straps of
   its net. Single 1.6 um straps at 25 and 50 um pitch dropped 6.85% at the workload power, most of it
-  along the M9 strap away from each bump; the mesh drops 1.19% on VDD and 1.01% on VSS (run T8).
+  along the M9 strap away from each bump. The mesh drops 0.71% on VDD and 0.83% on VSS at 283.5 mW (T23).
 - Workload power: the SRAMs at 3 mW per 256x128, 2 mW per 256x64 and 1.5 mW per 256x32 give 17.5 mW a lane
-  and 105 mW for six lanes. The logic's share comes from the workload activity on the placed design. The
-  plan's estimate of 275 mW in all assumed the planned instance count and no longer applies.
+  and 105 mW for six lanes. The logic's share comes from the workload activity on the placed design.
+  Sign-off reads 283.5 mW for the top with its lanes (T23, an estimate on the typical-only SRAM views).
+  The plan's estimate of 275 mW in all assumed the planned instance count.
 - Static drop scales with current, so 3% at 1.25 times the workload power is 2.4% at the workload power. The
   levels' drops add, so it is shared as 0.8% in the lane and 1.6% at the top.
 

@@ -122,6 +122,31 @@ it read L10b's netlist, still in the lane's sign-off folder then, and its figure
 timing of the top (``make flat-timing-top``, T20 with L12 in every lane) passes in five modes at SS and FF:
 setup met (0 ps, latch borrowing), hold +38.2 ps at SS and +12.9 ps at FF.
 
+Mean clock arrival at the registers of the routed top T20 (fourteen stages, lane L12), from sign-off
+timing with extracted parasitics (ps, midway between early and late):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - SS
+     - FF
+   * - ``clk``, west pocket (796)
+     - 659
+     - 379
+   * - ``clk``, middle pocket (625)
+     - 676
+     - 385
+   * - ``clk``, east pocket (819)
+     - 643
+     - 370
+   * - ``axil_clk``, middle pocket (396)
+     - 644
+     - 359
+   * - ``clk``, all registers of the flat design, lanes included
+     - 652
+     - 379
+
 The first run of the routing check on T20 was stopped before its verdict, with the first pass and half of
 the second done. Run again in a folder of its own (``--only routing -j 8``), it passed:
 
