@@ -374,7 +374,8 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
    * - L14
      - ffacbcc
      - lane
-     - GDS, sign-off (at 4872b6b): SIGNOFF PASS, 28 passed
+     - GDS, sign-off (at 4872b6b, and at 1e2e6f4 with the GDS's fixed date): SIGNOFF PASS, 28 passed;
+       DRC alone with seeds 2 to 4 passes
      - +53.3
      - 0
      - +17.6 (FF)
@@ -384,8 +385,8 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
    * - T23
      - ffacbcc
      - top, six lanes
-     - GDS; sign-off in parts: 26 passed, open placement, macros and goals (pending rows); routing, DRC
-       and LVS pass; DRC alone with seed 2 passes
+     - GDS; sign-off in one piece at 5897ebf, as in parts: SIGNOFF OPEN, 26 passed, open placement, macros
+       and goals (pending rows); routing, DRC and LVS pass; DRC alone with seeds 2 to 4 passes
      - 0 (latch borrowing)
      - 0
      - +9.7 (FF)

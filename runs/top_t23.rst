@@ -150,3 +150,41 @@ L14 and T23 (``coupled_timing.rst``). No session has negative slack. At the top,
 hold is unchanged; setup at flip-flops loses up to 11.6 ps at SS, in the dispatcher's input slice. In the
 lane, setup loses 7.5 ps at SS. The check treats every neighbour as quiet and has no crosstalk delta delay,
 so the routing over the lanes stays listed in ``signoff/pending`` as a departure from the plan.
+
+L14 and T23 in one piece (2026-12-26)
+-------------------------------------
+
+The GDS streams now carry a fixed date (commit ea092d7), so the lane and the top were streamed again from
+the same DEFs; the DEF hashes are unchanged. The lane's run that the top's ``levels`` check reads must name
+the new lane GDS, so the lane's sign-off ran again in its default folder at 1e2e6f4 (``-j 12 --record``,
+15 minutes) and gave SIGNOFF PASS, 28 passed, with L14's figures: setup +53.3 ps at SS, hold +17.6 ps at
+FF, 46.39 mW, 381.6 mm of wire, the same four mutant survivors.
+
+The top's sign-off then ran in one piece at 5897ebf (``-j 12 --record``, default folder). It took 3.7
+hours, 12,520 s of it in the routing check. That check's first pass found markers in three of its four
+strips and its second pass in two, none found by both, and each strip's marker report equals that of the
+parts run. Memory in use peaked at 41,940 MiB of the machine's 47 GiB in the first 15 minutes, in the log
+of free memory kept beside it; CI ran beside it later. The verdict is that of the parts:
+
+.. code-block:: text
+
+   OPEN  placement    3 of 4 items passed, 62 s
+   OPEN  macros       6 of 7 items passed, 153 s
+   PASS  lvs          7 of 7 items passed, 1098 s
+   PASS  mutants      2 of 2 items passed, 2076 s
+   PASS  drc          3 of 3 items passed, 3358 s
+           note: the deck ran on 492 of the die's 2460 windows; --seed draws others
+   PASS  routing      6 of 6 items passed, 12520 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        0 of 1 items passed, 0 s
+   figures: ... wire_length_um=3.4608e+05 power_mw=283.51 period_ns=1.25 setup_slack_ns=0 hold_slack_ns=0.00973 ...
+   SIGNOFF OPEN zdec (not signed off): 26 passed; open: placement, macros, goals; not applicable: frozen, antenna, rebuilt, faults, record
+
+Placement and macros give 4,982 and 124,108 overlaps, as before. The clock check gives the port registers
+of ``clk`` within 47.0 ps of the mean arrival at SS (629.2 ps; limit 62.5 ps) and those of ``axil_clk``
+within 11.1 ps (616.0 ps). ``runs/signoff.csv`` holds the figures of both runs; they equal those it held.
+
+DRC alone with two more draws of windows (``--only drc --seed 3`` and ``--seed 4``, each in its own
+folder) passed on T23 (492 windows each, 2,741 s and 2,385 s at ``-j 8``) and on L14 (73 of 361 windows
+each, 486 s and 443 s at ``-j 6``). With the default draw and seed 2, four draws have passed at each level.
+The draws overlap, and their union was not counted.
