@@ -473,7 +473,7 @@ first, and an unused instruction selects BYPASS.
    * - ``[1+9i +: 2]``
      - state of lane i: 0 not requested, 1 waiting for idle, 2 running, 3 done
    * - ``[3+9i +: 7]``
-     - fail bits of lane i, in the order of ``bist_fail``, kept until the lane's next run
+     - fail bits of lane i, in the order of ``bist_fail``, kept until the lane's next run or a core reset
 
 Bits of lanes at or above ``LANES`` read 0. Each of the 73 status bits crosses into ``tck`` through its own
 two-stage synchronizer, so one capture can mix two core cycles. A lane that steps from state 1 to state 2

@@ -162,8 +162,8 @@ In ``test_mode`` each synchronizer passes its pin straight through, so the teste
 
 Every ready and valid of a port is low while the logic behind it is in reset.
 
-- A core reset alone discards every frame and page in flight, aborts BIST and leaves the registers, the
-  counters and the TAP alone.
+- A core reset alone discards every frame and page in flight, aborts BIST, clears the BIST fail bits and
+  leaves the registers, the counters and the TAP alone.
 - An AXI4-Lite reset alone returns the registers and counters to their reset values while decoding goes on.
   Because CONTROL resets to all ones, every lane is enabled again.
 - A TAP reset alone puts the TAP in Test-Logic-Reset and drops the BIST request. A BIST run already going
@@ -633,7 +633,7 @@ The lane's engine runs March C- on all seven macros at once, with a shared addre
 data background and one compare per macro. The six elements take 10 operations an address, 2,560 cycles for
 256 words, about 2,600 with the pipeline. ``start`` is a level: the run begins on its rising edge once the
 lane is idle, ``done`` rises at the end and stays with ``fail`` while ``start`` stays high, and ``fail`` is
-kept until the next run. A lane reset aborts the run.
+kept until the next run or a lane reset. A lane reset also aborts the run.
 
 Errors
 ------
@@ -1093,7 +1093,8 @@ three resets at their minimum length.
      - first reset at the minimum length from a random start state
    * - ``bist``
      - BIST on an idle lane, traffic after it, BIST requested in the middle of a frame, a second run, the
-       run length, and a request dropped and raised during a run
+       run length, a request dropped and raised during a run, and a run with a stuck bit in every macro,
+       whose fail bits stay after ``start`` falls and clear in a reset
    * - ``ring_reserve``
      - a frame whose copy waits through a run of matches, then a four-stream frame whose streams wrap onto
        literals the first has not read, so the literal ring's reservation must hold the second back
@@ -1133,7 +1134,8 @@ three resets at their minimum length.
        frame and released lanes decoding again
    * - ``mbist_reset``
      - a request across a core reset starting nothing, a new run after the request is low, a TAP reset after
-       a run, a core reset during a run on every lane and a full run after it, and lane 0's run length
+       a run, a core reset during a run on every lane, a run with a stuck bit in every macro of four lanes
+       whose fail bits a core reset clears, a full run after it, and lane 0's run length
    * - ``core_reset``
      - core reset alone in mid-traffic at the minimum length, with frames in the lanes and a page on the
        output, keeping the registers and the TAP

@@ -680,6 +680,29 @@ module zdec_lane_tb;
             $display("request raised again during a run: done %0d cycles after the first rise", count);
           release_bist("request raised again");
         end
+
+        // Stuck bit in every macro. The fail bits stay after start falls, and a reset clears them.
+        fakeram_fault::lanes[0] = 1'b1;
+        @(posedge clk);
+        bist_start <= 1'b1;
+        count = 0;
+        while (bist_done !== 1'b1 && count < BIST_DONE_LIMIT) begin
+          @(posedge clk);
+          count++;
+        end
+        if (bist_done !== 1'b1)
+          report_error("stuck bits: bist_done not seen");
+        else if (bist_fail !== 7'h7F)
+          report_error($sformatf("stuck bits: bist_fail %b, expected all set", bist_fail));
+        fakeram_fault::lanes[0] = 1'b0;
+        release_bist("stuck bits");
+        wait_cycles(20);
+        if (bist_fail !== 7'h7F)
+          report_error($sformatf("stuck bits: bist_fail %b after start fell, expected all set", bist_fail));
+        pulse_reset(RESET_MIN_CYCLES);
+        wait_cycles(4);
+        if (bist_fail !== 7'd0)
+          report_error($sformatf("bist_fail %b after a reset, expected 0", bist_fail));
         send_frames(ref_first, 1);
         wait_drained("last frame");
       end

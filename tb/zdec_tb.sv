@@ -1430,6 +1430,14 @@ module zdec_tb;
         mbist_wait_done(8'h2D & all_lanes, 30, "stuck bits in every macro", 8'h2D & all_lanes);
         fakeram_fault::lanes = '0;
 
+        // A core reset clears the fail bits of the failing run
+        core_reset(CORE_RESET_MIN);
+        read_counters();
+        mbist_expect_refused("after a core reset that follows a failing run");
+        for (int i = 0; i < MAX_LANES; i++)
+          if (mbist_fail[i] !== 7'd0)
+            report_error($sformatf("lane %0d BIST fail %b after a core reset, expected 0", i, mbist_fail[i]));
+
         // A full run after the aborted one and the failing one passes on every lane
         mbist_request(1'b0, 8'h00);
         mbist_request(1'b1, all_lanes);

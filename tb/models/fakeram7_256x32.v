@@ -1,5 +1,5 @@
 // Simulation model of the fakeram7_256x32 macro, with plain writes.
-// Stuck-bit control shared by the three macro models. The top bench sets a lane's bit around a BIST run.
+// Stuck-bit control shared by the three macro models. The benches set a lane's bit around a BIST run.
 `ifndef FAKERAM_FAULT
 `define FAKERAM_FAULT
 package fakeram_fault;
@@ -20,8 +20,8 @@ module fakeram7_256x32 (
 
   // STUCK BIT
   // In a lane named in fakeram_fault::lanes, bit 0 of word 0 reads 1. The lane number comes from the
-  // instance path, which a netlist gives with escaped names.
-  integer lane = -1;
+  // instance path, which a netlist gives with escaped names. A lane on its own bench counts as lane 0.
+  integer lane = 0;
 
   initial begin : find_lane
     string path;
