@@ -77,7 +77,7 @@ ci:
 	@status=0; \
 	signoff run signoff/zdec_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_lane > $(CI_LOGS)/lane.log 2>&1 & lane=$$!; \
 	signoff run signoff/zdec.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_top > $(CI_LOGS)/top.log 2>&1 & top=$$!; \
-	$(MAKE) lane-place check-floorplan lane-checks lane-eq lane-early || status=1; \
+	$(MAKE) lane-place check-floorplan lane-checks lane-eq lane-early metal-space-broken || status=1; \
 	$(MAKE) lane-views top-netlist LANE_ODB=$(LANE_RESULTS)/3_place.odb || status=1; \
 	signoff run signoff/zdec.toml --early $(BUILD)/zdec/netlist/synth.v --out $(BUILD)/signoff/zdec.early || status=1; \
 	wait $$lane || status=1; \
@@ -93,7 +93,8 @@ OWN_SIGNOFF_CHECKS = check-floorplan lane-checks top-check top-final-check check
   scan-shift-lane scan-shift-lane-broken scan-shift-top scan-shift-top-broken scan-join-paths scan-join-paths-broken \
   bist-sim-top bist-sim-top-broken \
   reset-x-lane reset-x-top reset-x-lane-broken reset-x-top-broken scan-wire-lane scan-wire-lane-broken \
-  scan-wire-top flat-timing-lane flat-timing-lane-broken flat-timing-top coupled-timing-top coupled-timing-top-broken
+  scan-wire-top flat-timing-lane flat-timing-lane-broken flat-timing-top coupled-timing-top coupled-timing-top-broken \
+  metal-space-lane metal-space-top metal-space-broken
 .PHONY: signoff
 signoff:
 	mkdir -p $(BUILD)/signoff

@@ -304,3 +304,28 @@ coupled-timing-top-broken: $(KIT_LIB)/.done $(COUPLED_INPUTS)
 	case "$$pairs" in *dropped.spef*) ;; *) echo "no instance takes the broken SPEF"; exit 1;; esac; \
 	! ( $(call coupled_top_run,SS,constraints/zdec/func.sdc,$(COUPLED)/top_coupled.spef,,$$pairs,$(COUPLED_BROKEN)/dropped) )
 	grep "^FAIL.*1 drivers with loads lack parasitics" $(COUPLED_BROKEN)/dropped/run.log
+
+# METAL SPACE
+# The sign-off deck checks a large die in windows and leaves out gaps that touch a short edge. These runs
+# read every shape of the final GDS for M1 to M3 gaps under 18 nm, which no rule of the kit allows.
+METAL_SPACE = python3 scripts/check_metal_space.py --threads 8
+.PHONY: metal-space-lane metal-space-top metal-space-broken
+
+metal-space-lane: $(LANE_FINAL)/zdec_lane.gds
+	mkdir -p $(OWN_CHECKS)/metal_space
+	$(METAL_SPACE) $< --report $(OWN_CHECKS)/metal_space/lane.rpt
+
+metal-space-top: $(TOP_FINAL)/zdec.gds
+	mkdir -p $(OWN_CHECKS)/metal_space
+	$(METAL_SPACE) $< --report $(OWN_CHECKS)/metal_space/top.rpt
+
+# A GDS with one 15 nm gap at a short stub on each layer and one legal 18 nm pair must fail with exactly
+# the three gaps.
+metal-space-broken:
+	mkdir -p $(OWN_CHECKS)/metal_space
+	python3 tests/cases/metal_space/make_bad_gds.py $(OWN_CHECKS)/metal_space/bad.gds
+	! $(METAL_SPACE) $(OWN_CHECKS)/metal_space/bad.gds --report $(OWN_CHECKS)/metal_space/bad.rpt || \
+	  { echo "metal space passed a bad layout"; exit 1; }
+	for layer in M1 M2 M3; do \
+	  grep -q "^$$layer 1 gaps" $(OWN_CHECKS)/metal_space/bad.rpt || { echo "metal space: $$layer gap not found once"; exit 1; }; \
+	done
