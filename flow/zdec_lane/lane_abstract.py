@@ -130,6 +130,28 @@ def blocked_l(layer, lines, start, end, width, height, notch_x, notch_y, pins, c
     return pieces + kept
 
 
+def beyond_l(layer, lines, start, end, notch_x, notch_y):
+    """The lane's shapes on one layer that reach past the L into the notch.
+
+    The rails on the notch's south edge are centred on the lane's last row line, so half of each lies in
+    the notch. The blocked L stops at the row line, and the top's wires would keep their spacing from the
+    L's edge and not from the rail's."""
+    shapes = []
+    current = None
+    for line in lines[start + 1:end]:
+        found = LAYER.match(line)
+        if found:
+            current = found.group(1)
+            continue
+        found = RECT.match(line)
+        if not found or current != layer:
+            continue
+        box = tuple(float(value) for value in found.groups())
+        if box[2] > notch_x + 1e-6 and box[3] > notch_y + 1e-6:
+            shapes.append(box)
+    return shapes
+
+
 def split_supply(lines, start, end, length):
     """Writes each supply strap as abutting pieces of about the given length.
 
@@ -346,6 +368,7 @@ def main():
         taken = set()
         zones = {}
         exact = {}
+        exact_lines = None
         if args.pin_wires > 0 and args.exact_lef:
             # The pin wires come from the unbloated abstract. Round each, the bloated obstructions on its
             # layer give way to the lane's exact shapes, so that no grown shape lies in the keep-out at
@@ -438,9 +461,16 @@ def main():
             via_shapes = pin_vias(args.routed_def, args.tech_lef, corridors)
             output.extend(obstruction_lines(via_shapes))
             print(f"lane abstract: {sum(len(boxes) for boxes in via_shapes.values())} via cuts at the pins")
+        beyond = 0
         for layer in blocked_layers:
             output.append(f"    LAYER {layer} ;")
             boxes = blocked_l(layer, lines, start, end, width, height, notch_x, notch_y, pins, corridors)
+            if exact_lines:
+                edge = beyond_l(layer, exact_lines, exact_start, exact_end, notch_x, notch_y)
+            else:
+                edge = beyond_l(layer, lines, start, end, notch_x, notch_y)
+            beyond += len(edge)
+            boxes += edge
             output.extend(f"      RECT  {' '.join(number(value) for value in box)} ;" for box in boxes)
         output.extend(lines[end:])
         with open(args.lef, "w") as lef_file:
@@ -448,11 +478,11 @@ def main():
         if taken:
             print(f"lane abstract: {len(taken)} shapes of the lane's pin wires written as pins")
         print(f"lane abstract: open tracks, {cut} obstructions cut back from the pins, L blocked on "
-              f"{', '.join(blocked_layers) or 'no layer'}")
+              f"{', '.join(blocked_layers) or 'no layer'}, with {beyond} of the lane's shapes past its edge")
         return
 
     blocked = {layer: blocked_l(layer, lines, start, end, width, height, notch_x, notch_y, pins, corridors)
-               for layer in LANE_LAYERS}
+               + beyond_l(layer, lines, start, end, notch_x, notch_y) for layer in LANE_LAYERS}
 
     output = lines[:start + 1]
     if args.routed_def:
