@@ -17,7 +17,9 @@ committed files. No view is committed. Both GDS streams carry the fixed date of 
 the time of writing, so a rebuild from the same commit gives the same bytes.
 
 The lane's LEF blocks the whole L on M1 and M2 and keeps the lane's own shapes on M3 to M6 as
-obstructions, so that a parent may route on the tracks that the lane leaves free there. The lane's timing
+obstructions, so that a parent may route on the tracks that the lane leaves free there. The M1 and M2 rail
+on the notch's south edge is centred on the lane's last row line, and its 9 nm in the notch stay in the
+LEF as obstructions too, because a parent's wire must keep its spacing from the rail and not from the L. The lane's timing
 views leave out the coupling between its wires and a parent's wires there. For this top it is timed by
 ``make coupled-timing-top``, which extracts each level with the other's wires as conductors. The abstract writer
 grows most of them by one spacing, but beside a via many keep the wire's own width. Each signal pin has a corridor to the notch edge, and carries the lane's own wire that joins it on
