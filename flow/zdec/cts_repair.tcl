@@ -1,5 +1,34 @@
 source [file join [file dirname [info script]] route_report.tcl]
 
+# POCKET ROOTS
+# Each pocket's tree hangs from its trunk tap, so that every pocket's registers sit the same number of
+# stages below the taps. Where the tree builder put a root buffer between a tap and its first branch
+# buffers, the buffer is taken out and the tap drives the branches. On T24 the middle pocket's root buffer
+# stood 64 um south of its tap, and the stage and the detour put that pocket's port lockup latches up to
+# 103 ps after the mean arrival of the port registers, over the limit of 62.5 ps.
+set block [ord::get_db_block]
+set roots 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_0_clock_pocket_\d+$} [$inst getName]]} {
+    continue
+  }
+  set tap_net [[$inst findITerm A] getNet]
+  set root_net [[$inst findITerm Y] getNet]
+  if {![string match clock_pocket_* [$tap_net getName]]} {
+    error "pocket roots: [$inst getName] is driven by [$tap_net getName], not by a trunk tap"
+  }
+  foreach iterm [$root_net getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $tap_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $root_net
+  incr roots
+}
+puts "STAGE cts_roots removed $roots"
+
 # TIMING AFTER THE TREE
 # The SDC is read again with the tree in place, so that the port budgets count from the registers' mean
 # clock arrival. Reading it defines the clocks anew, which makes them ideal again.
