@@ -61,8 +61,8 @@ LANE_ABSTRACT_ARGS=`` writes the abstract that blocks the whole L on M1 to M6 in
 The top's abstract blocks M1 to M9 over the whole die apart from its pins. Its supply pins are the pieces
 of the M9 straps under each bump's 16 um pad (144 for VDD and 144 for VSS with six lanes), where the
 chip's bumps land. The top's Liberty is written in the functional mode with the routed clock trees
-propagated, so its clock tree path arcs give the top's insertion delay. On the views of T23 they read, for
-a rising edge, from the earliest register at a transition of 0 ps at the pin to the latest at 80 ps:
+propagated, so its clock tree path arcs give the top's insertion delay. On the views of T25 they read, for
+a rising edge at the pin, from the earliest register at a transition of 0 ps to the latest at 80 ps:
 
 .. list-table::
    :header-rows: 1
@@ -72,17 +72,17 @@ a rising edge, from the earliest register at a transition of 0 ps at the pin to 
      - TT, ps
      - FF, ps
    * - ``clk``
-     - 551 to 692
-     - 402 to 512
-     - 315 to 405
+     - 549 to 689
+     - 400 to 509
+     - 313 to 403
    * - ``axil_clk``
-     - 560 to 622
-     - 404 to 449
-     - 315 to 349
+     - 558 to 619
+     - 403 to 448
+     - 314 to 348
    * - ``tck``
-     - 209 to 262
-     - 152 to 194
-     - 120 to 152
+     - 189 to 241
+     - 140 to 179
+     - 111 to 143
 
 The port budgets of the specification count from the mean clock arrival at the top's registers, so the
 chip's clock must reach the ports' launching and capturing registers balanced to these delays. The

@@ -977,9 +977,14 @@ less than the spread stages, and a gap remains (below).
 The tree builder fills a leaf with at most 40 registers. With its default of 64, two leaves in the west
 pocket drove 63 and 64 registers with 41 fF and gave 62.3 ps of clock slew at TT, over the 60 ps limit.
 
-On T23 the sign-off clock check takes the mean clock arrival as 629 ps for ``clk`` and 616 ps for
-``axil_clk`` at SS (360 and 343 ps at FF). Every port register of ``clk`` lies within 47 ps of its clock's
-mean at SS (limit 62.5 ps), and every one of ``axil_clk`` within 11 ps (limit 125 ps).
+On T25 the sign-off clock check takes the mean clock arrival as 621 ps for ``clk`` and 613 ps for
+``axil_clk`` at SS (355 and 341 ps at FF). Every port register of ``clk`` lies within 60.5 ps of its clock's
+mean at SS (limit 62.5 ps), and every one of ``axil_clk`` within 9.5 ps (limit 125 ps). The latest are the
+output lockup latches of ``scan_out[25]`` to ``[27]``, at the far ends of the middle pocket's tree.
+
+Each pocket's tree hangs from its trunk tap. The tree builder may put a root buffer between the tap and the
+first branch buffers, which puts every register of that pocket one stage later than those of the other
+pockets, so the repair step after the tree takes such a buffer out.
 
 Power
 ~~~~~
@@ -990,7 +995,8 @@ Power
   have 0.4 ohm a square and straps of at most 2 um, so both layers are filled with 2 um straps at a 3 um
   pitch, VDD and VSS in turn (67% of each layer), and each bump's 16 um pad lands on two or three straps of
   its net. Single 1.6 um straps at 25 and 50 um pitch dropped 6.85% at the workload power, most of it
-  along the M9 strap away from each bump. The mesh drops 0.71% on VDD and 0.83% on VSS at 283.5 mW (T23).
+  along the M9 strap away from each bump. The mesh drops 0.80% on VDD and 1.01% on VSS at the workload power
+  (T25).
 - Workload power: the SRAMs at 3 mW per 256x128, 2 mW per 256x64 and 1.5 mW per 256x32 give 17.5 mW a lane
   and 105 mW for six lanes. The logic's share comes from the workload activity on the placed design.
   Sign-off reads 283.5 mW for the top with its lanes (T23, an estimate on the typical-only SRAM views).

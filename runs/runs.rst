@@ -391,8 +391,31 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
      - 0
      - +9.7 (FF)
      - 1 at the end of global route
-     - 0 router violations; deck passes (492 windows)
+     - 0 router violations; deck passes (492 windows); one 15 nm M2 gap that the deck does not report
+       (``make metal-space-top``)
      - die 239,113 um2, cell area 2,305 um2, 10,690 cells synthesized
+   * - T24
+     - 83510c0
+     - top, six lanes
+     - GDS; sign-off stopped in its routing check after the clock check failed port skew (103 ps against
+       62.5 ps)
+     - 0 (latch borrowing)
+     - 0
+     - not read
+     - not kept
+     - 0 router violations; deck passes (492 windows); no M1 to M3 gap under 18 nm
+     - die 239,113 um2
+   * - T25
+     - abacfc0
+     - top, six lanes
+     - GDS; sign-off in one piece at abacfc0: when recorded, 24 passed and placement and macros open
+       (pending rows), routing, levels and goals still running
+     - 0 (latch borrowing)
+     - 0
+     - +13.4 (FF)
+     - 2 at the end of global route
+     - 0 router violations; deck passes (492 windows); no M1 to M3 gap under 18 nm
+     - die 239,113 um2, 10,690 cells synthesized
 
 L3 and L4 carry the same RTL: L3 is the routed and signed-off run of it. T2 is timed at SS with ideal
 clocks and placement parasitics.
@@ -401,5 +424,6 @@ Records: ``trial_netlist.rst`` (L1, L2, T1 and the choice of ``LANES``), ``lane_
 ``top_placement.rst`` (T2, T3), ``top_route.rst`` (L5, T5, T6), ``top_closure.rst`` (L6, T8 and its trial
 folders), ``top_t9.rst`` (L7, T9), ``top_t10.rst`` (L8, T10 to T12), ``top_t13.rst`` (L9 to L11, T13 to
 T16), ``top_t17.rst`` (T17 to T20, L12), ``top_t21.rst`` (L13, T21, T22), ``top_t23.rst`` (L14, T23),
+``top_t24.rst`` (T24, T25),
 ``cycle_budget.rst`` (the lane's cycles a page on frames other than the reference page), ``scan_wire.rst``
 (the lane's scan-only wire, three trial attempts).

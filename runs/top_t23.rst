@@ -188,3 +188,6 @@ DRC alone with two more draws of windows (``--only drc --seed 3`` and ``--seed 4
 folder) passed on T23 (492 windows each, 2,741 s and 2,385 s at ``-j 8``) and on L14 (73 of 361 windows
 each, 486 s and 443 s at ``-j 6``). With the default draw and seed 2, four draws have passed at each level.
 The draws overlap, and their union was not counted.
+
+A whole-die check of M1 to M3 spacing, run on 2026-12-27 (``make metal-space-top``), found one 15 nm M2
+gap on T23 that the deck does not report; ``top_t24.rst`` gives the cause and the fix.
