@@ -128,3 +128,18 @@ The own checks of ``make signoff`` ran on L14 and T25 beside the sign-off run. A
 ``-broken`` runs, except ``scan-wire-lane`` (6.62%) and ``scan-wire-top`` (8.50%), which stay in the pending
 rows. ``make flat-timing-top`` gives setup 0 ps (latch borrowing) and hold +36.1 ps at SS and +13.4 ps at FF
 in all five modes; ``metal-space-top`` and ``metal-space-lane`` find no gap.
+
+``make coupled-timing-top`` ran on T25 in a clone of the checkout with its own build folder, so that its
+stamps did not meet those of the other checks (3 hours 11 minutes beside the sign-off run). No session has
+negative slack:
+
+.. code-block:: text
+
+   level   mode    corner  setup base      setup coupled   change  flop setup base flop setup coupled      change
+   top     func    SS      +0.0    +0.0    +0.0    +31.3   +23.9   -7.4
+   top     func    FF      +0.0    +0.0    +0.0    +278.9  +273.5  -5.4
+   lane    func    SS      +61.0   +57.7   -3.3    +61.0   +57.7   -3.3
+
+The largest loss at one endpoint is 7.8 ps at the top (``u_dispatch.u_in_slice.skid_data[20]``) and 7.5
+ps in the lane (``u_in_slice.main_data[59]``), both at SS.
+
