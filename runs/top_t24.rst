@@ -141,5 +141,5 @@ negative slack:
    lane    func    SS      +61.0   +57.7   -3.3    +61.0   +57.7   -3.3
 
 The largest loss at one endpoint is 7.8 ps at the top (``u_dispatch.u_in_slice.skid_data[20]``) and 7.5
-ps in the lane (``u_in_slice.main_data[59]``), both at SS.
+ps in the lane (``u_in_slice.main_data[59]``), both at SS. ``coupled-timing-top-broken`` passed after it.
 
