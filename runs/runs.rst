@@ -349,7 +349,7 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
      - -0.8 (flat timing, SS)
      - 1 at the end of global route
      - 0 router violations
-     - die 239,113 um2
+     - die 239,115 um2
    * - T22
      - 259dbb4
      - top, six lanes
@@ -359,7 +359,7 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
      - +7.4 (FF)
      - 1 at the end of global route
      - 0 router violations; deck passes (492 windows)
-     - die 239,113 um2, cell area 2,234 um2
+     - die 239,115 um2, cell area 2,234 um2
    * - T22
      - 120c0ab
      - top, six lanes
@@ -370,12 +370,12 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
      - +7.4 (FF)
      - 1 at the end of global route
      - 0 router violations; deck passes (492 windows in each of four draws)
-     - die 239,113 um2, cell area 2,234 um2
+     - die 239,115 um2, cell area 2,234 um2
    * - L14
      - ffacbcc
      - lane
      - GDS, sign-off (at 4872b6b, and at 1e2e6f4 with the GDS's fixed date): SIGNOFF PASS, 28 passed;
-       DRC alone with seeds 2 to 4 passes
+       DRC alone with seeds 2 to 4 passes; at 83510c0 with the new BIST run: SIGNOFF PASS, 29 passed
      - +53.3
      - 0
      - +17.6 (FF)
@@ -393,7 +393,7 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
      - 1 at the end of global route
      - 0 router violations; deck passes (492 windows); one 15 nm M2 gap that the deck does not report
        (``make metal-space-top``)
-     - die 239,113 um2, cell area 2,305 um2, 10,690 cells synthesized
+     - die 239,115 um2, cell area 2,305 um2, 10,690 cells synthesized
    * - T24
      - 83510c0
      - top, six lanes
@@ -404,18 +404,20 @@ says otherwise. Figures on the SRAM macros rest on their typical-only view and a
      - not read
      - not kept
      - 0 router violations; deck passes (492 windows); no M1 to M3 gap under 18 nm
-     - die 239,113 um2
+     - die 239,115 um2
    * - T25
      - abacfc0
      - top, six lanes
-     - GDS; sign-off in one piece at abacfc0: when recorded, 24 passed and placement and macros open
-       (pending rows), routing, levels and goals still running
+     - GDS; sign-off in one piece at 3b6c3bf: SIGNOFF OPEN, 26 passed, open placement, macros and goals
+       (pending rows); routing, levels, DRC and LVS pass (an earlier run from abacfc0 ended with the
+       session, in its routing check)
      - 0 (latch borrowing)
      - 0
      - +13.4 (FF)
      - 2 at the end of global route
-     - 0 router violations; deck passes (492 windows); no M1 to M3 gap under 18 nm
-     - die 239,113 um2, 10,690 cells synthesized
+     - 0 router violations; routing check passes (350.3 mm, 182,810 vias); deck passes (492 windows); no
+       M1 to M3 gap under 18 nm
+     - die 239,115 um2, cell area 2,271 um2, 10,690 cells synthesized, 283.5 mW (estimate)
 
 L3 and L4 carry the same RTL: L3 is the routed and signed-off run of it. T2 is timed at SS with ideal
 clocks and placement parasitics.

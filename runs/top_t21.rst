@@ -55,7 +55,7 @@ slice (``u_in_slice``) under the lane's port budget, met in every mode at SS.
 T21: the top on L13, and a hold miss in flat timing
 ---------------------------------------------------
 
-The top's die follows from the lane's abstract: 595.928 x 401.248 um (239,113 um2, 7.6% less than T20's
+The top's die follows from the lane's abstract: 595.928 x 401.248 um (239,115 um2, 7.6% less than T20's
 258,913 um2). The bumps fall on the same 50 um grid as before, so ``signoff/zdec_bumps.toml`` is
 unchanged (``make top-bumps-check`` passes). Global route ended with one track of overflow on one gcell
 edge and detailed routing with 0 violations. The sign-off run passed every check up to the IR drop, with

@@ -102,23 +102,43 @@ and gave SIGNOFF PASS with 29 passed: setup +53.3 ps at SS, hold +17.6 ps at FF,
 lines and 96.6% of branches (97.3% and 96.1% before the new ``bist`` run), mutants 90% and 95% with the
 same four survivors.
 
-The top's sign-off ran in one piece from abacfc0 (``-j 12 --record``, default folder). Its checks other
-than routing, ``levels`` and the goals ended as follows:
+The top's sign-off ran in one piece from abacfc0 (``-j 12 --record``, default folder, started 05:01) and
+ended with the session after 24 checks, in the last strip of its routing check's second pass. It ran again
+in one piece at 3b6c3bf (``-j 12 --record``, default folder, 10:07 to 14:59, 4 hours 52 minutes), on the
+same GDS and DEF and the lane's run at 83510c0 on the same L14 GDS, and gives SIGNOFF OPEN:
 
 .. code-block:: text
 
-   OPEN  placement    3 of 4 items passed, 65 s
+   OPEN  placement    3 of 4 items passed, 111 s
            fail legal: check_placement: overlap (4822): g_lane[0].g_present.u_lane (zdec_lane) overlaps ...
-   OPEN  macros       6 of 7 items passed, 406 s
+   OPEN  macros       6 of 7 items passed, 297 s
            fail overlap: 123923 overlaps: g_lane[0].g_present.u_lane and FILLER_497_2484 at ...
-   PASS  clocks       55 of 55 items passed, 456 s
-   PASS  ir           2 of 2 items passed, 633 s
-   PASS  lvs          7 of 7 items passed, 1125 s
-   PASS  mutants      2 of 2 items passed, 3283 s
-   PASS  drc          3 of 3 items passed, 3994 s
+   PASS  clocks       55 of 55 items passed, 621 s
+   PASS  ir           2 of 2 items passed, 1072 s
+   PASS  lvs          7 of 7 items passed, 1751 s
+   PASS  mutants      2 of 2 items passed, 2219 s
+   PASS  drc          3 of 3 items passed, 4790 s
            note: the deck ran on 492 of the die's 2460 windows; --seed draws others
            note: nothing fails under the pending row zdec:drc:rule/M2.S.1 in signoff 1.6d: remove the row
                  if its fault is mended
+   PASS  routing      6 of 6 items passed, 17521 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  goals        0 of 1 items passed, 0 s
+           fail bench_out_bytes_per_kcycle: 7728 (at least 9362)
+   figures: ... cell_area_um2=2271.2 wire_length_um=3.5027e+05 power_mw=283.53 period_ns=1.25
+            setup_slack_ns=0 hold_slack_ns=0.013424 ...
+   SIGNOFF OPEN zdec (not signed off): 26 passed; open: placement, macros, goals
+
+Placement and macros fail only under their tool rows, with the counts of the first run, so those rows were
+tried again and stand; the goal fails under its own row. The routing check found no open, short or rule
+violation on 17,279 signal nets, with 350.3 mm of wire and 182,810 vias. Its first pass found markers in
+one strip (M3 spacing inside net ``net831`` at (320.91, 198.82) um, and a corner spacing beside it), its
+second pass in two others (M4 end-of-line spacing of ``net2365`` at (144.69, 214.95) um; M5 spacing and
+end-of-line markers near x = 381.28 um, at y = 197.5, 199.7 and 265.2 um), and
+no marker was found by both. ``drt::check_drc`` on a 20 um box around the first place, in a session of its
+own on the same database, reports those markers with the first pass's tile of 17, other markers with a
+tile of 10, and none with the second pass's tile of 21 or with 25. ``runs/signoff.csv`` now holds T25's
+figures.
 
 The pending rows for M2.S.1 stay, because the fault that they name is the deck's: it cannot report a gap
 that touches both a short and a long edge, wherever the windows fall. IR drop reads 0.80% on VDD and 1.01%
